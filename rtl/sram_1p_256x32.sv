@@ -1,0 +1,132 @@
+// 256 x 32 single-port memory
+
+module sram_1p_256x32 (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic          read,
+  input  logic          write,
+  input  logic [7:0]    address,
+  input  logic [31:0]   write_data,
+  output logic [31:0]   read_data,
+
+  input  logic          bist_enable,
+  input  logic          bist_port_b,
+  input  logic          bist_select,
+  input  logic          bist_write,
+  input  logic [7:0]    bist_address,
+  input  logic          bist_data,
+  input  logic          bist_compare,
+  input  logic          bist_expect,
+  input  logic          bist_clear,
+  output logic          fail
+);
+
+  logic          memory_enable;
+  logic          write_enable;
+  logic          read_enable;
+  logic [7:0]    address_launch;
+  logic [31:0]   write_data_launch;
+
+  logic          bist_memory_enable;
+  logic          bist_write_enable;
+  logic          bist_read_enable;
+  logic [7:0]    bist_address_launch;
+  logic          bist_data_launch;
+
+  logic          read_pending;
+  logic          bist_read_pending;
+  logic          bist_read_captured;
+  logic [31:0]   macro_data;
+
+  // Launch functional requests, write wins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_enable <= 1'b0;
+      write_enable  <= 1'b0;
+      read_enable   <= 1'b0;
+    end else begin
+      memory_enable <= read | write;
+      write_enable  <= write;
+      read_enable   <= read & ~write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read | write) address_launch <= address;
+    if (write) write_data_launch <= write_data;
+  end
+
+  // Launch BIST requests (port A only)
+  wire bist_access = bist_select & ~bist_port_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_memory_enable <= 1'b0;
+      bist_write_enable  <= 1'b0;
+      bist_read_enable   <= 1'b0;
+    end else begin
+      bist_memory_enable <= bist_access;
+      bist_write_enable  <= bist_access & bist_write;
+      bist_read_enable   <= bist_access & ~bist_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bist_select) begin
+      bist_address_launch <= bist_address[7:0];
+      bist_data_launch    <= bist_data;
+    end
+  end
+
+  // Macro
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (memory_enable),
+    .A_WEN       (write_enable),
+    .A_REN       (read_enable),
+    .A_ADDR      (address_launch),
+    .A_DIN       (write_data_launch),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_data),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_memory_enable),
+    .A_BIST_WEN  (bist_write_enable),
+    .A_BIST_REN  (bist_read_enable),
+    .A_BIST_ADDR (bist_address_launch),
+    .A_BIST_DIN  ({32{bist_data_launch}}),
+    .A_BIST_BM   ({32{1'b1}})
+  );
+
+  // Track reads through the macro
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending       <= 1'b0;
+      bist_read_pending  <= 1'b0;
+      bist_read_captured <= 1'b0;
+    end else begin
+      read_pending       <= read_enable | bist_read_enable;
+      bist_read_pending  <= bist_read_enable;
+      bist_read_captured <= bist_read_pending;
+    end
+  end
+
+  // Capture DOUT
+  always_ff @(posedge clk) begin
+    if (read_pending) read_data <= macro_data;
+  end
+
+  // Compare with the background
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail <= 1'b0;
+    end else if (bist_clear) begin
+      fail <= 1'b0;
+    end else if (bist_compare && bist_read_captured && read_data != {32{bist_expect}}) begin
+      fail <= 1'b1;
+    end
+  end
+
+endmodule
