@@ -1,0 +1,349 @@
+Modbury-SST specification
+=========================
+
+Modbury-SST tracks the two-dimensional signal subspace of a 16-element
+antenna array and searches it for the two rays of a low-elevation satellite:
+the direct ray and the ray reflected by the sea, which arrives within a
+beamwidth of the direct one. It is the whole tracker of a maritime satellite
+terminal ASIC, built as one flat block, ``modbury_sst``, in IHP SG13G2 with a
+140 MHz core clock.
+
+Despread element samples arrive on a 96-bit AXI4-Stream from the despreader.
+Two covariance lanes build the Hermitian covariance of each block of 64
+snapshots. A tracker updates the subspace basis from the previous block's
+covariance. A resolver projects 256 steering vectors onto the basis, finds the
+direct and mirrored peaks, solves for the power of each ray and sends a report
+with the direct-path weights once per block on a 64-bit AXI4-Stream. A
+129-bit soft-decision bus of the demodulator crosses the block from north to
+south in exactly two core cycles.
+
+The ports, registers, packets and report are defined in
+:doc:`interface`, every computed number in :doc:`arithmetic`, and the units'
+internal connections in :doc:`microarchitecture`.
+
+Sizes and throughput
+--------------------
+
+The lane count L is the package parameter ``LANES`` (2 or 3). A snapshot slot
+takes 136/L + 4 core cycles, where 136 is the number of covariance entries and
+the four spare cycles of each lane serve the tracker. With L = 2 a slot is 72
+cycles and a block of 64 slots is 4,608 cycles, 32.9 us at 140 MHz. With
+L = 3 the lanes hold 46, 45 and 45 entries, slots alternate 49, 49 and 50
+cycles (49.33 on average, since 50-cycle slots alone would miss the rate), a
+block is 3,157 cycles, and the resolver needs a second complex
+multiply-accumulate to finish an acquisition half in one block.
+
+L is chosen after the first full synthesis, as the value whose placed
+instance count is nearest 32,000. The choice and the counts for both values
+are recorded in ``runs/``.
+
+======================= ======================================= ==================================================
+Unit                    Instance                                Work per block at L = 2
+======================= ======================================= ==================================================
+Ingress                 ``u_ingress``                           256 beats in, async FIFO, snapshot assembly
+Configuration           ``u_config``                            packets, registers, run state
+Covariance              ``u_covariance``, ``u_lane0``, ``u_lane1`` 64 x 68 complex multiply-accumulates per lane
+Tracker                 ``u_tracker``, ``u_reciprocal``         256 entry reads, 512 complex MACs, one reciprocal
+Resolver                ``u_resolver``                          128 bins x 32 complex MACs (acquisition), 32 bins (tracking)
+Egress                  ``u_egress``                            one report of 11 beats, register read answers
+Memory BIST             ``u_mbist``                             March C- on every memory port, on request
+Bus pipeline            ``u_bus``                               2 x 129 flip-flops, no reset, never gated
+======================= ======================================= ==================================================
+
+Memories
+--------
+
+Every memory is a kit macro behind a wrapper that registers the address,
+controls and write data in front of the macro and captures its output in a
+register behind it. A macro's output drives nothing but that capture register,
+because its clock-to-output at the slow corner (5.25 to 5.40 ns) leaves only
+about 1.0 ns of the 7.142 ns period for wire, skew and setup once derate and
+uncertainty are taken off. The wrapper also holds the BIST comparator and a
+sticky fail flag, ties ``*_DLY`` high and the bit masks to all ones, and
+clocks ``BIST_CLK`` from the same net as ``CLK``, since the Liberty times the
+output from ``CLK`` alone.
+
+====================================== ================================== ===== =========================================================
+Instance                               Macro                              Count Content
+====================================== ================================== ===== =========================================================
+``u_covariance/u_lane*/u_ram_re``, ``u_ram_im``   RM_IHPSG13_2P_256x32_c2_bm_bist    2 L   real and imaginary parts of the lane's entries; address bit 7 selects the bank (block parity); port A reads, port B writes
+``u_tracker/u_basis0``, ``u_basis1``   RM_IHPSG13_1P_64x64_c2_bm_bist     2     published and working copies of W (words 0 to 15) and C (words 16 to 47); they swap roles at each publish
+``u_resolver/u_steer0`` .. ``u_steer3`` RM_IHPSG13_1P_256x64_c2_bm_bist   4     steering table: word b of memory m holds elements 4m to 4m+3 of bin b
+``u_resolver/u_power_fast``, ``u_power_slow`` RM_IHPSG13_1P_256x32_c2_bm_bist 2 fast and slow averages of the projected power of each bin
+====================================== ================================== ===== =========================================================
+
+The macros' input hold times at the slow corner (up to 0.95 ns on the address
+and 1.2 ns on the data) need about 1,500 hold buffers over the 1,600 live
+macro inputs. The launch registers sit inside the wrappers so that these
+buffers stay next to the macros, and the cell budget includes them.
+
+Reset leaves the memories' contents unknown, and gate-level simulation starts
+them at random. Setting ``run`` therefore starts an initialization pass that
+writes both basis memories with W = (e1, e2) and C = 0, clears both power
+memories, G, the block exponent and the history flag. The tracker works only
+on a block that was wholly accumulated after that pass, and the resolver
+sweeps only once the first update has been published, so the first report
+never depends on the start state. BIST overwrites every memory, so the
+steering table must be loaded again after BIST and before ``run``.
+
+Data path
+---------
+
+Covariance
+~~~~~~~~~~
+
+Entries are numbered in row-major order of the upper triangle, and each lane
+takes a contiguous range of them, so it walks along rows and holds x_i for a
+run of j. In each cycle of a slot a lane reads one entry on port A, multiplies
+x_i by conj(x_j) in a pipelined 12 x 12 complex multiplier, and writes the sum
+back on port B from the registered read data. The first snapshot of a block
+writes the product alone, so the bank never needs clearing. Sums of 64
+products of 12-bit values fit in 30 bits, so the 32-bit entries cannot
+overflow. The lanes also keep the largest diagonal entry of the block, which
+sets the tracker's scale.
+
+Tracker
+~~~~~~~
+
+During block b+1 the tracker runs the projection-approximation update on the
+covariance R_b of block b, with the published basis W (16 x 2):
+
+    C_b = beta C_(b-1) + R_b W
+    G_b = beta G_(b-1) + W^H R_b W
+    W_new = C_b inverse(G_b)
+
+C and G share a block exponent, chosen from the block's largest diagonal
+entry and renormalized each block, so W stays near unit scale and the stored
+sums stay within 32 bits for a forgetting factor up to 0.9375. The gather
+reads every entry it needs from the lanes' previous bank in their spare
+cycles. Only the upper triangle is stored, so off-diagonal entries are read
+twice, 256 reads in all, of which lane 0 holds 131. Read strictly row by row
+the gather would wait on one lane at a time and take about 50 slots. The
+tracker keeps a read queue per lane and two rows in flight, so both lanes
+serve it in every spare cycle and the gather ends after about 33 slots,
+leaving the rest of the block for G, the reciprocal and the new basis.
+
+The reciprocal unit normalizes det G, seeds from a 32-entry table and runs two
+Newton-Raphson steps on its own multiplier. When det G is at or below the
+configured floor relative to g11 g22, the basis is kept and ``det_low`` is set.
+When the update has not finished by the block boundary, nothing is published
+and ``late`` is set.
+
+Resolver
+~~~~~~~~
+
+For each bin the resolver reads one word from each steering memory and forms
+the projections p_k = a^H w_k with one complex multiply-accumulate in 32
+cycles, reading basis words from the published memory on even cycles (the
+tracker owns the odd ones). The projected power updates a fast and a slow
+average by read-modify-write, two accesses per bin on each single-port
+memory, so a bin takes 34 cycles.
+
+In acquisition the resolver sweeps bins 0 to 127 in one block and 128 to 255
+in the next. Once locked it sweeps a 16-bin window around each peak every
+block. The fast average picks the peaks. The projected power of a steering
+vector measures how well it lies in the subspace, not how strong its ray is,
+and both rays lie in a two-dimensional subspace. The resolver therefore
+solves for the ray powers as the diagonal of B^-1 G B^-H, where B holds the
+projections of the two peak bins and G is published with the basis, smooths
+them, and reports them with their split. The slow average at the direct peak
+drives the lock detector. Last, the direct-path weights are formed as
+conj(p1) w1 + conj(p2) w2, the projection of the direct steering vector onto
+the subspace, which keeps the direct ray in the array output.
+
+An acquisition block uses 128 x 34 cycles for the sweep and about 250 for the
+re-projection of the two peaks, the solve, the weights and the report, within
+the 4,608-cycle block. A tracking block uses about 1,350 cycles.
+
+Ingress, configuration and egress
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``desp_clk`` writes beats into an 8-deep asynchronous FIFO with Gray-coded
+pointers and two-stage synchronizers. Each FIFO entry has its own clock gate,
+enabled by the write handshake itself, so the first beat after a long idle
+never waits for a gate to open. The core side assembles four beats into a
+384-bit snapshot and holds a complete one while the next is assembled. Its
+``tlast`` rule realigns a stream that was cut in the middle of a snapshot.
+
+Configuration beats share the stream. Writes and steering writes never stall
+it. A register read waits at the head of the FIFO until the egress can take
+its answer. Snapshot beats that arrive while the block is stopped are
+accepted and dropped, so the steering writes and the ``run`` write behind them
+always get through.
+
+The egress holds one report and one read answer and sends them through a
+two-entry skid buffer whose outputs are registers at the east edge.
+
+Clocks, resets and modes
+------------------------
+
+=============== ======== ================================ ===============================================
+Clock           Source   Period                           Domain
+=============== ======== ================================ ===============================================
+``clk``         port     7.142 ns (140 MHz); 40 ns in scan shift   core, bus, egress, BIST
+``desp_clk``    port     12.5 ns (80 MHz)                  ingress write side, asynchronous to ``clk``
+=============== ======== ================================ ===============================================
+
+In test mode the clock multiplexer ``u_desp_clk_mux`` puts the ingress write
+side on ``clk``, so scan shifts one clock domain and needs no lockup latches.
+
+Resets
+~~~~~~
+
+Both resets are asserted asynchronously and released through ``reset_sync``
+wrappers. ``rst_n`` resets the core and the ingress link on both sides, so
+``s_axis_tready`` falls at once and the FIFO pointers restart together.
+
+``desp_rst_n`` never reaches a core flip-flop asynchronously, since that would
+disturb running logic in the middle of a slot. It drops ``s_axis_tready`` and
+raises a request flag in the despreader domain, but leaves the write pointer
+alone, so the core never samples a pointer jump. The core takes the request
+through a synchronizer and, in its own clock, drops the partial snapshot, sets
+its read pointer to the synchronized write pointer (which cannot move, since
+no beat is accepted) and acknowledges. The despreader side accepts beats
+again only after it has seen the acknowledgement rise and fall. So no beat is
+accepted while either side is in reset, the snapshot in use and the block
+state survive, and a short reset pulse is stretched by the handshake to
+whatever the two clocks need. The minimum reset length is two cycles of the
+reset's own clock.
+
+Modes
+~~~~~
+
+======== =========================== =====================================================
+Mode     Clocks                      Case analysis
+======== =========================== =====================================================
+func     clk 7.142, desp_clk 12.5    test_mode = 0, scan_en = 0
+shift    clk 40                      test_mode = 1, scan_en = 1
+mbist    clk 7.142, desp_clk 12.5    test_mode = 0, scan_en = 0
+======== =========================== =====================================================
+
+The mbist mode sets no case value on the BIST engine. Its registers stay free,
+so the paths from ``bist_active`` and ``bist_enable`` to the clock gates and
+to the macros are timed in both states and across the change.
+
+Clock gating and power
+----------------------
+
+Each unit has a root clock gate, an instance of ``clock_gate`` around
+sg13g2_slgcp_1 with its test enable on ``scan_en``, and synthesis adds finer
+gates from register enables, so that at least 90% of the flip-flops sit
+behind a gate. Each root enable comes from registers on the free-running clock
+that are reset, so none is unknown after reset. While BIST runs, the
+registered ``bist_active`` opens the gates of every unit that holds a memory
+wrapper. In idle every unit gate is off and every ``MEN`` and ``BIST_MEN`` is
+low.
+
+The three workloads of the testbench define the power targets: acquisition
+and tracking at the full snapshot rate with every bus bit toggling every
+cycle, and idle with no snapshots and a quiet bus. Standard-cell power (total
+less macro power, typical corner, extracted parasitics) must be at most 15%
+of acquisition in idle and at most 80% in tracking.
+
+Tracking differs from acquisition only in the resolver, which is then busy
+about 1,350 of 4,608 cycles instead of about 4,600, so tracking saves about
+70% of the resolver's power. The resolver therefore has to carry at least 27%
+of the acquisition power for tracking to stay under 80%. The power that does
+not change with the mode is cut instead: the lanes hold one multiplier
+operand across a row, every lane and ingress register has a per-cycle enable,
+the resolver is gated off outside its sweep, and the bus uses few repeaters on
+spaced wires. This is the plan's largest open risk, and the ratio is
+estimated from the synthesized netlist before the floorplan is fixed.
+
+Floorplan
+---------
+
+The 12 macros cover 0.958 mm2. After synthesis and scan the standard cells
+are estimated at 0.65 mm2 (about 6,000 scan flip-flops at 64 to 69 um2 and
+26,000 other cells at about 9 um2), and the clock tree and repairs add 15 to
+20%, about 0.76 mm2 in all. At 52% utilization of cells and macros the core
+is then about 3.3 mm2, or 2,150 x 1,536 um at 1.4 to 1 with the long side east
+to west. The outline is recomputed from the frozen netlist.
+
+Data flows from west to east. Every macro has its pins on one long edge, so
+the macros face each other in pairs across a logic channel, R0 above and MX
+below, with their backs on the north and south core edges. The 702.83 um
+lane macros and the 784.48 um basis and steering macros fill one column on
+each side of a 120 um bus channel at the centre that holds no macro::
+
+    north:          clk rst_n      soft_in[128:0]
+        +-----------------------------+-------+------------------------------+
+        | u_lane0/u_ram_re  (R0)      |       | u_steer0 (R0)                |
+        |   lane 0 channel            |  bus  |   steering channel 0         |
+        | u_lane0/u_ram_im  (MX)      |       | u_steer1 (MX)                |
+   west | ingress, assembly           |  chan-|  resolver   u_power_fast     | east
+   in   |   u_basis0 (R0)  tracker    |  nel  |             u_power_slow     | egress
+        |   u_basis1 (MX)             |       |                              |
+        | u_lane1/u_ram_re  (R0)      |       | u_steer2 (R0)                |
+        |   lane 1 channel            |       |   steering channel 1         |
+        | u_lane1/u_ram_im  (MX)      |       | u_steer3 (MX)                |
+        +-----------------------------+-------+------------------------------+
+    south:   test ports              soft_out[128:0]
+
+Standard-cell strips about 160 um wide along the west and east edges hold the
+ingress and the egress. A row across the core is then
+160 + 10 + 784.48 + 10 + 120 + 10 + 784.48 + 10 + 160 = 2,049 um of the 2,150 um
+core. The bus routes on Metal2 and Metal4 in the centre channel, and its two
+register stages sit there at about one third and two thirds of the height, so
+it never crosses the macro field and leaves Metal5 and TopMetal1 over the
+macros to the power grid. Each macro has a 10 um keep-out, and facing macros
+are at least 60 um apart. The tracker sits between the lanes and the
+resolver between the steering pairs. Macro placement, pin placement and the
+grid are scripts that find macros by master and instance name.
+
+Power grid
+----------
+
+The block's grid stops at TopMetal1, since TopMetal2 belongs to the chip's
+grid. TopMetal1 straps run north to south over the whole core, Metal5 straps
+run east to west and cross every macro's Metal4 ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` pins, and Metal1 follows the rows. The chip's TopMetal2 straps feed
+the block at five points per rail on the east-west centreline, at
+x = (2k+1)/10 of the width for k = 0 to 4, so the grid has a TopMetal1 strap
+pair and a block pin at each of them, and the IR-drop analysis uses the same
+points as its sources.
+
+The static drop limit is 2% at 1.25 times the acquisition power. Static drop
+is linear in current, so the limit at acquisition power is 1.6%. The north and
+south edges, the furthest from the taps, hold the macros, so the strap widths
+are set there. Current density is checked against the technology LEF's DC
+limits from the analysis's per-segment currents.
+
+Test
+----
+
+Scan inserts eight chains balanced to within one flip-flop, stitched by
+placement and shifted at 25 MHz. No chain ends on the first stage of a
+synchronizer.
+
+BIST runs March C- at speed through the BIST port of every macro, all macros
+in parallel, with solid backgrounds. March C- finds stuck-at, transition and
+most two-cell coupling faults, and like its variants it misses coupling faults
+that need states it never forms (Method of evaluating the diagnostic
+properties of memory chip tests, section 3). A two-port macro is tested through
+port A and then through port B, since the macro does not arbitrate two writes
+to one word in the same cycle. A run takes about 5,200 cycles. It keeps
+``MEN`` and ``BIST_MEN`` low for one cycle before and after each change of
+``BIST_EN``, and starts only while the block is stopped.
+
+Timing budgets
+--------------
+
+================================================ ==================================================
+Path                                             Budget at the slow corner
+================================================ ==================================================
+Macro output to capture register                 5.40 ns plus 5% derate, about 1.0 ns left
+Lane read-add-write                              capture register to write launch register, one cycle
+``soft_in`` to first stage                       7.142 - 2.9 - 0.2 = 4.0 ns
+second stage to ``soft_out``                     4.0 ns
+``m_axis`` outputs and ``m_axis_tready``         7.142 - 3.6 - 0.2 = 3.3 ns
+``s_axis`` to first register                     12.5 - 5.6 - 0.2 = 6.7 ns
+Every crossing between the clocks                one ``clk`` period, clock latency ignored, no hold check
+``BIST_EN`` pins (no timing arcs)                one period from the ``bist_enable`` register
+Clock insertion delay                            at most 3.0 ns, macros included
+================================================ ==================================================
+
+Port budgets count from the mean clock arrival at the block's registers,
+since the chip's clock tree balances block latencies. No multicycle path is
+planned: the reciprocal and the tracker's multiplier are pipelined so that no
+path needs one.
