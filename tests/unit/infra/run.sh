@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/infra/unit}
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 here=$root/tests/unit/infra
+rtl=${RTL_DIR:-$root/rtl}
 mkdir -p "$build"
 
 macros=(
@@ -17,10 +18,10 @@ macros=(
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
 wrappers=(
-  "$root/rtl/sram_2p_256x32.sv"
-  "$root/rtl/sram_1p_64x64.sv"
-  "$root/rtl/sram_1p_256x64.sv"
-  "$root/rtl/sram_1p_256x32.sv"
+  "$rtl/sram_2p_256x32.sv"
+  "$rtl/sram_1p_64x64.sv"
+  "$rtl/sram_1p_256x64.sv"
+  "$rtl/sram_1p_256x32.sv"
 )
 
 # Build and run one test: name, top module, then sources
@@ -40,20 +41,20 @@ status=0
 for test in $tests; do
   case $test in
     primitives)
-      run_test primitives primitives_tb "$here/cell_models.sv" "$root/rtl/clock_gate.sv" \
-        "$root/rtl/clock_mux.sv" "$root/rtl/reset_sync.sv" "$root/rtl/sync_2ff.sv" \
-        "$root/rtl/bus_pipeline.sv" "$here/primitives_tb.sv" || status=1 ;;
+      run_test primitives primitives_tb "$here/cell_models.sv" "$rtl/clock_gate.sv" \
+        "$rtl/clock_mux.sv" "$rtl/reset_sync.sv" "$rtl/sync_2ff.sv" \
+        "$rtl/bus_pipeline.sv" "$here/primitives_tb.sv" || status=1 ;;
     wrapper)
       run_test wrapper wrapper_tb "${macros[@]}" "${wrappers[@]}" "$here/wrapper_tb.sv" || status=1 ;;
     mbist)
-      run_test mbist mbist_tb "$here/cell_models.sv" "$root/rtl/clock_gate.sv" "${macros[@]}" \
-        "${wrappers[@]}" "$root/rtl/mbist.sv" "$here/mbist_tb.sv" || status=1 ;;
+      run_test mbist mbist_tb "$here/cell_models.sv" "$rtl/clock_gate.sv" "${macros[@]}" \
+        "${wrappers[@]}" "$rtl/mbist.sv" "$here/mbist_tb.sv" || status=1 ;;
     config)
-      run_test config config_tb "$root/rtl/modbury_pkg.sv" "$root/rtl/config_regs.sv" \
+      run_test config config_tb "$rtl/modbury_pkg.sv" "$rtl/config_regs.sv" \
         "$here/config_tb.sv" || status=1 ;;
     egress)
-      run_test egress egress_tb "$here/cell_models.sv" "$root/rtl/clock_gate.sv" \
-        "$root/rtl/modbury_pkg.sv" "$root/rtl/egress.sv" "$here/egress_tb.sv" || status=1 ;;
+      run_test egress egress_tb "$here/cell_models.sv" "$rtl/clock_gate.sv" \
+        "$rtl/modbury_pkg.sv" "$rtl/egress.sv" "$here/egress_tb.sv" || status=1 ;;
     *)
       echo "unknown test $test"; status=1 ;;
   esac
