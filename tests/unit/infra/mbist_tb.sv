@@ -5,7 +5,7 @@
 module mbist_tb;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic bist_start = 1'b0;
   int errors = 0;
 
@@ -158,6 +158,7 @@ module mbist_tb;
   endtask
 
   initial begin
+    #0.5 rst_n = 1'b0;
     $display("mbist_tb: reset");
     repeat (3) @(posedge clk);
     #0.5;

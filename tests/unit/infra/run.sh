@@ -29,7 +29,7 @@ run_test() {
   local name=$1 top=$2
   shift 2
   echo "== $name"
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL \
     --top-module "$top" --Mdir "$build/$name" -o "$name" "$@" > "$build/$name.build.log" 2>&1 \
     || { cat "$build/$name.build.log"; echo "BUILD FAIL $name"; return 1; }
   "$build/$name/$name" | tee "$build/$name.log"
@@ -50,7 +50,7 @@ for test in $tests; do
       run_test mbist mbist_tb "$here/cell_models.sv" "$rtl/clock_gate.sv" "${macros[@]}" \
         "${wrappers[@]}" "$rtl/mbist.sv" "$here/mbist_tb.sv" || status=1 ;;
     config)
-      run_test config config_tb "$rtl/modbury_pkg.sv" "$rtl/config_regs.sv" \
+      run_test config config_tb "$here/cell_models.sv" "$rtl/clock_gate.sv" "$rtl/modbury_pkg.sv" "$rtl/config_regs.sv" \
         "$here/config_tb.sv" || status=1 ;;
     egress)
       run_test egress egress_tb "$here/cell_models.sv" "$rtl/clock_gate.sv" \

@@ -5,7 +5,7 @@
 module wrapper_tb;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   int errors = 0;
 
   always #3.571 clk = ~clk;
@@ -106,6 +106,7 @@ module wrapper_tb;
   endtask
 
   initial begin
+    #0.5 rst_n = 1'b0;
     $display("wrapper_tb: reset");
     #1;
     check_idle("in reset");
