@@ -304,6 +304,15 @@ def weights(q_d, W):
     return result
 
 
+def lock_step(locked, count, psd, lock_on, lock_off):
+    threshold, needed = lock_off if locked else lock_on
+    hit = psd < threshold if locked else psd >= threshold
+    count = count + 1 if hit else 0
+    if count >= max(1, needed):
+        return not locked, 0
+    return locked, count
+
+
 def split(Sd, Sm):
     total = Sd + Sm
     if total == 0:
@@ -613,6 +622,8 @@ class Modbury:
             update, self.pending = self.pending, None
             self.tracker = update.published_state()
             self.h = (update.h11, update.h22, update.h12, update.Eg)
+            # Take det_low from the published update, so that STATUS and the
+            # report flag describe the basis in use
             self.det_low = update.det_low
             self.published = True
 
@@ -679,6 +690,8 @@ class Modbury:
         for k in range(8):
             beats.append(pack_complex(direct_weights[2 * k], 16)
                          | (pack_complex(direct_weights[2 * k + 1], 16) << 32))
+        # Emit the report at the boundary that starts the sweep. The model has
+        # no cycle timing, so a read that could race a report needs a sync.
         for k, data in enumerate(beats):
             self.out.append((0, int(k == REPORT_BEATS - 1), data))
 
@@ -694,13 +707,8 @@ class Modbury:
         self.report_number = (self.report_number + 1) & MASK32
 
     def _update_lock(self):
-        if not self.locked:
-            threshold, count = self.active_lock_on
-            self.lock_count = self.lock_count + 1 if self.psd >= threshold else 0
-        else:
-            threshold, count = self.active_lock_off
-            self.lock_count = self.lock_count + 1 if self.psd < threshold else 0
-        if self.lock_count >= max(1, count):
-            self.locked = not self.locked
-            self.lock_count = 0
+        was_locked = self.locked
+        self.locked, self.lock_count = lock_step(
+            self.locked, self.lock_count, self.psd, self.active_lock_on, self.active_lock_off)
+        if was_locked and not self.locked:
             self.acquire_mirrored = False
