@@ -1,0 +1,173 @@
+// Resolver complex multiply-accumulate
+
+module resolver_mac (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        flush,
+
+  input  logic        op_valid,
+  input  logic        op_column,
+  input  logic        op_first,
+  input  logic        op_last,
+  input  logic [7:0]  a_re,
+  input  logic [7:0]  a_im,
+  input  logic [15:0] w_re,
+  input  logic [15:0] w_im,
+
+  output logic [15:0] q1_re,
+  output logic [15:0] q1_im,
+  output logic [15:0] q2_re,
+  output logic [15:0] q2_im,
+  output logic        done
+);
+
+  localparam int WIDTH = 29;
+  localparam int ROWS = 11;
+
+  logic [WIDTH-1:0] sum_re [2];
+  logic [WIDTH-1:0] carry_re [2];
+  logic [WIDTH-1:0] sum_im [2];
+  logic [WIDTH-1:0] carry_im [2];
+
+  logic [WIDTH-1:0] rows_re [ROWS];
+  logic [WIDTH-1:0] rows_im [ROWS];
+  logic [WIDTH-1:0] next_sum_re;
+  logic [WIDTH-1:0] next_carry_re;
+  logic [WIDTH-1:0] next_sum_im;
+  logic [WIDTH-1:0] next_carry_im;
+
+  logic             final_valid;
+  logic             final_column;
+  logic [WIDTH-1:0] total_re;
+  logic [WIDTH-1:0] total_im;
+
+  // Booth radix-4 digit k of a, times w, negated when the digit is negative
+  // or flip is set; bit 0 of the triple is the bit below the digit
+  function automatic logic [16:0] booth_multiple(input logic [2:0] triple, input logic [15:0] w,
+                                                 input logic flip);
+    logic one;
+    logic two;
+    logic [16:0] magnitude;
+    one = triple[1] ^ triple[0];
+    two = (triple[2] & ~triple[1] & ~triple[0]) | (~triple[2] & triple[1] & triple[0]);
+    magnitude = one ? {w[15], w} : (two ? {w, 1'b0} : 17'd0);
+    return (triple[2] ^ flip) ? ~magnitude : magnitude;
+  endfunction
+
+  // Row k of one product; the +1 of a negated row sits in the empty low bits
+  // of the next row, and that of the top row goes to a separate row
+  function automatic logic [WIDTH-1:0] product_row(input logic [7:0] a, input logic [15:0] w,
+                                                   input logic flip, input int k);
+    logic [8:0] bits;
+    logic [16:0] multiple;
+    logic [WIDTH-1:0] row;
+    bits = {a, 1'b0};
+    multiple = booth_multiple(bits[2*k +: 3], w, flip);
+    row = WIDTH'({{(WIDTH-17){multiple[16]}}, multiple}) << (2 * k);
+    if (k > 0) row[2*k-2] = bits[2*k] ^ flip;
+    return row;
+  endfunction
+
+  function automatic logic [WIDTH-1:0] correction_row(input logic first_negative,
+                                                      input logic second_negative);
+    return WIDTH'({first_negative & second_negative, first_negative ^ second_negative}) << 6;
+  endfunction
+
+  // Build the rows of both parts
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      rows_re[k] = product_row(a_re, w_re, 1'b0, k);
+      rows_re[4 + k] = product_row(a_im, w_im, 1'b0, k);
+      rows_im[k] = product_row(a_re, w_im, 1'b0, k);
+      rows_im[4 + k] = product_row(a_im, w_re, 1'b1, k);
+    end
+    rows_re[8] = correction_row(a_re[7], a_im[7]);
+    rows_im[8] = correction_row(a_re[7], ~a_im[7]);
+    rows_re[9] = op_first ? '0 : sum_re[op_column];
+    rows_re[10] = op_first ? '0 : carry_re[op_column];
+    rows_im[9] = op_first ? '0 : sum_im[op_column];
+    rows_im[10] = op_first ? '0 : carry_im[op_column];
+  end
+
+  resolver_csa #(.COUNT(ROWS), .WIDTH(WIDTH)) u_csa_re (
+    .operands (rows_re),
+    .sum      (next_sum_re),
+    .carry    (next_carry_re)
+  );
+
+  resolver_csa #(.COUNT(ROWS), .WIDTH(WIDTH)) u_csa_im (
+    .operands (rows_im),
+    .sum      (next_sum_im),
+    .carry    (next_carry_im)
+  );
+
+  // Accumulate in carry-save form, one column per operation
+  always_ff @(posedge clk) begin
+    if (op_valid) begin
+      sum_re[op_column] <= next_sum_re;
+      carry_re[op_column] <= next_carry_re;
+      sum_im[op_column] <= next_sum_im;
+      carry_im[op_column] <= next_carry_im;
+    end
+  end
+
+  // Mark a column whose last operation has been accumulated
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_valid <= 1'b0;
+      final_column <= 1'b0;
+    end else if (flush) begin
+      final_valid <= 1'b0;
+    end else begin
+      final_valid <= op_valid & op_last;
+      if (op_valid & op_last) final_column <= op_column;
+    end
+  end
+
+  // Resolve the finished column
+  /* verilator lint_off PINCONNECTEMPTY */
+  resolver_adder #(.WIDTH(WIDTH)) u_total_re (
+    .a         (sum_re[final_column]),
+    .b         (carry_re[final_column]),
+    .carry_in  (1'b0),
+    .sum       (total_re),
+    .carry_out ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  resolver_adder #(.WIDTH(WIDTH)) u_total_im (
+    .a         (sum_im[final_column]),
+    .b         (carry_im[final_column]),
+    .carry_in  (1'b0),
+    .sum       (total_im),
+    .carry_out ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Scale by 2^-9 and saturate to 16 bits
+  function automatic logic [15:0] scale(input logic [WIDTH-1:0] p);
+    if (p[WIDTH-1:24] == {(WIDTH-24){p[24]}}) return p[24:9];
+    return p[WIDTH-1] ? 16'h8000 : 16'h7FFF;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (final_valid && !final_column) begin
+      q1_re <= scale(total_re);
+      q1_im <= scale(total_im);
+    end
+    if (final_valid && final_column) begin
+      q2_re <= scale(total_re);
+      q2_im <= scale(total_im);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= final_valid & final_column & ~flush;
+    end
+  end
+
+endmodule
