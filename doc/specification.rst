@@ -123,6 +123,13 @@ tracker keeps a read queue per lane and two rows in flight, so both lanes
 serve it in every spare cycle and the gather ends after about 33 slots,
 leaving the rest of the block for G, the reciprocal and the new basis.
 
+Starting from W = (e1, e2), the basis spans both rays after the first update
+but is far from orthonormal, and it takes about 10 blocks at a forgetting
+factor of 0.5 (``BETA`` = 0x8000) and 20 to 40 blocks at 0.875 to converge,
+which is 0.3 to 1.3 ms. Until then the mirrored peak and the ray powers are
+not meaningful. This is much shorter than a ship's roll period, so the
+initialization is kept simple.
+
 The reciprocal unit normalizes det G, seeds from a 32-entry table and runs two
 Newton-Raphson steps on its own multiplier. When det G is at or below the
 configured floor relative to g11 g22, the basis is kept and ``det_low`` is set.

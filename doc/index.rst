@@ -1,0 +1,13 @@
+Modbury-SST
+===========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   arithmetic
+   microarchitecture
+   integration
+   verification
+   design_review
