@@ -1,43 +1,43 @@
 // 256 x 32 single-port memory
 
 module sram_1p_256x32 (
-  input  logic          clk,
-  input  logic          rst_n,
+  input  logic        clk,
+  input  logic        rst_n,
 
-  input  logic          read,
-  input  logic          write,
-  input  logic [7:0]    address,
-  input  logic [31:0]   write_data,
-  output logic [31:0]   read_data,
+  input  logic        read,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data,
 
-  input  logic          bist_enable,
-  input  logic          bist_port_b,
-  input  logic          bist_select,
-  input  logic          bist_write,
-  input  logic [7:0]    bist_address,
-  input  logic          bist_data,
-  input  logic          bist_compare,
-  input  logic          bist_expect,
-  input  logic          bist_clear,
-  output logic          fail
+  input  logic        bist_enable,
+  input  logic        bist_port_b,
+  input  logic        bist_select,
+  input  logic        bist_write,
+  input  logic [7:0]  bist_address,
+  input  logic        bist_data,
+  input  logic        bist_compare,
+  input  logic        bist_expect,
+  input  logic        bist_clear,
+  output logic        fail
 );
 
-  logic          memory_enable;
-  logic          write_enable;
-  logic          read_enable;
-  logic [7:0]    address_launch;
-  logic [31:0]   write_data_launch;
+  logic        memory_enable;
+  logic        write_enable;
+  logic        read_enable;
+  logic [7:0]  address_launch;
+  logic [31:0] write_data_launch;
 
-  logic          bist_memory_enable;
-  logic          bist_write_enable;
-  logic          bist_read_enable;
-  logic [7:0]    bist_address_launch;
-  logic          bist_data_launch;
+  logic        bist_memory_enable;
+  logic        bist_write_enable;
+  logic        bist_read_enable;
+  logic [7:0]  bist_address_launch;
+  logic        bist_data_launch;
 
-  logic          read_pending;
-  logic          bist_read_pending;
-  logic          bist_read_captured;
-  logic [31:0]   macro_data;
+  logic        read_pending;
+  logic        bist_read_pending;
+  logic        bist_read_captured;
+  logic [31:0] macro_data;
 
   // Launch functional requests, write wins
   always_ff @(posedge clk or negedge rst_n) begin
