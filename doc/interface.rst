@@ -36,7 +36,8 @@ Port                         Dir   Clock      Description
 
 Every output that carries a transfer (``s_axis_tready``, ``m_axis_*``) comes
 straight from a flip-flop. ``soft_out`` comes from the second register stage
-with no logic after it. ``m_axis_tready`` is registered before it is used.
+with no logic after it. ``m_axis_tready`` drives only the load enables of
+the egress output and skid registers, so it meets no other logic.
 
 In functional use ``test_mode`` and ``scan_en`` must be 0.
 

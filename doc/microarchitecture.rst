@@ -202,5 +202,6 @@ Timing rules for the RTL
 * Egress outputs, ``s_axis_tready`` and ``soft_out`` come straight from
   registers. ``m_axis_tready`` and every other input from outside go into a
   register before any other logic, except ``s_axis_tvalid`` and
-  ``s_axis_tdata``, which feed the FIFO write directly.
+  ``s_axis_tdata``, which feed the FIFO write directly, and ``m_axis_tready``,
+  which drives only the load enables of the egress output and skid registers.
 * No multicycle path is planned.

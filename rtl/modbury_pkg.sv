@@ -8,7 +8,7 @@ package modbury_pkg;
   parameter int ENTRIES = 136;
   parameter int SNAPSHOTS_PER_BLOCK = 64;
   parameter int BINS = 256;
-  parameter int MEMORIES = 10 + 2 * LANES;
+  parameter int MEMORIES = 8 + 2 * LANES;
 
   // Lane k takes entries lane_first(k) to lane_first(k + 1) - 1
   function automatic int lane_first(int lane);
