@@ -24,8 +24,8 @@ module ingress_tb;
   logic clk = 1'b0;
   logic desp_clk_source = 1'b0;
   logic desp_clk;
-  logic raw_rst_n = 1'b0;
-  logic desp_rst_n = 1'b0;
+  logic raw_rst_n = 1'b1;
+  logic desp_rst_n = 1'b1;
   logic core_rst_n;
   logic test_mode = 1'b0;
 
@@ -469,7 +469,10 @@ module ingress_tb;
   endfunction
 
   task automatic release_resets();
-    #(3 * desp_period + 0.5);
+    #100.5;
+    raw_rst_n = 1'b0;
+    desp_rst_n = 1'b0;
+    #(3 * desp_period);
     raw_rst_n = 1'b1;
     desp_rst_n = 1'b1;
     wait_desp(30);
