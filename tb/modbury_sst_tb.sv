@@ -1,0 +1,1397 @@
+// Modbury-SST top-level testbench
+
+/* verilator lint_off ZERODLY */
+
+module modbury_sst_tb;
+
+  // Opcodes
+  localparam logic [7:0] OP_WRITE = 8'h01;
+  localparam logic [7:0] OP_READ = 8'h02;
+  localparam logic [7:0] OP_STEERING = 8'h03;
+  localparam logic [7:0] OP_BIST = 8'h04;
+
+  // Register addresses
+  localparam logic [23:0] REG_ID = 24'h000;
+  localparam logic [23:0] REG_CONTROL = 24'h001;
+  localparam logic [23:0] REG_STATUS = 24'h002;
+  localparam logic [23:0] REG_BIST = 24'h003;
+  localparam logic [23:0] REG_BETA = 24'h004;
+  localparam logic [23:0] REG_FLOOR = 24'h005;
+  localparam logic [23:0] REG_SMOOTH = 24'h006;
+  localparam logic [23:0] REG_LOCK_ON = 24'h007;
+  localparam logic [23:0] REG_LOCK_OFF = 24'h008;
+  localparam logic [23:0] REG_DROPS = 24'h009;
+  localparam logic [23:0] REG_BLOCKS = 24'h00A;
+
+  // Reset values
+  localparam logic [63:0] ID_VALUE = 64'h004D_4F44_4255_5259;
+  localparam logic [63:0] BETA_RESET = 64'hE000;
+  localparam logic [63:0] FLOOR_RESET = 64'd16;
+  localparam logic [63:0] SMOOTH_RESET = 64'h401;
+  localparam logic [63:0] LOCK_ON_RESET = 64'h03_0800_0000;
+  localparam logic [63:0] LOCK_OFF_RESET = 64'h03_0400_0000;
+
+  // STATUS bits
+  localparam int RUNNING = 0;
+  localparam int INIT = 1;
+  localparam int BIST_BUSY = 2;
+  localparam int LOCKED = 3;
+  localparam int LATE = 5;
+  localparam int HISTORY = 6;
+  localparam int PUBLISHED = 7;
+
+  // BIST register after a clean run: done and pass, no fail bit
+  localparam logic [63:0] BIST_PASSED = 64'h3_0000;
+
+  localparam int REPORT_BEATS = 11;
+  localparam logic [7:0] REPORT_MARKER = 8'hA5;
+  localparam int SNAPSHOTS_PER_BLOCK = 64;
+  localparam int SLOT_CYCLES = 72;
+
+  localparam int STIM_WORDS = 32768;
+  localparam int EXPECT_WORDS = 8192;
+
+  // Test selection and progress
+  string test_name = "";
+  int errors = 0;
+  bit checks_on = 1'b0;
+  real watchdog_ns = 1.0e6;
+
+  // Times are kept in ns whatever time unit the build gives the bench
+  function automatic real now_ns();
+    return $realtime / 1.0ns;
+  endfunction
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("BENCH FAIL at %0.3f ns: %s", now_ns(), text);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string text);
+    $display("[%11.3f ns] %s", now_ns(), text);
+  endfunction
+
+  function automatic void check_value(input string what, input logic [63:0] got,
+                                      input logic [63:0] expected);
+    if (got !== expected)
+      fail($sformatf("%s: got 0x%0h, expected 0x%0h", what, got, expected));
+  endfunction
+
+  // Reproducible random numbers
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  // Clocks
+  real clk_period = 7.142;
+  real desp_period = 12.5;
+  real desp_phase = 2.918;
+  real desp_shift = 0.0;
+  real clk_edge_last = 0.0;
+  real clk_edge_next = 0.0;
+  real desp_edge_last = 0.0;
+  real desp_edge_next = 0.0;
+  logic clk = 1'b0;
+  logic desp_clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 7.142;
+    forever begin
+      clk_edge_last = now_ns();
+      clk_edge_next = now_ns() + clk_period / 2.0;
+      #((clk_period / 2.0) * 1ns);
+      clk = ~clk;
+    end
+  end
+
+  // The despreader clock starts at an odd offset, and the reset tests stretch
+  // single low phases to move it against clk.
+  initial begin
+    desp_edge_next = desp_phase;
+    #((desp_phase) * 1ns);
+    forever begin
+      desp_clk = 1'b1;
+      desp_edge_last = now_ns();
+      desp_edge_next = now_ns() + desp_period / 2.0;
+      #((desp_period / 2.0) * 1ns);
+      desp_clk = 1'b0;
+      desp_edge_last = now_ns();
+      desp_edge_next = now_ns() + desp_period / 2.0 + desp_shift;
+      #((desp_period / 2.0 + desp_shift) * 1ns);
+      desp_shift = 0.0;
+    end
+  end
+
+  // Design under test
+  logic rst_n = 1'b1;
+  logic desp_rst_n = 1'b1;
+  logic [95:0] s_axis_tdata = '0;
+  logic s_axis_tuser = 1'b0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  wire s_axis_tready;
+  wire [63:0] m_axis_tdata;
+  wire m_axis_tuser;
+  wire m_axis_tlast;
+  wire m_axis_tvalid;
+  logic m_axis_tready = 1'b1;
+  logic [128:0] soft_in = '0;
+  wire [128:0] soft_out;
+  wire [7:0] scan_out;
+
+  modbury_sst dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .desp_clk(desp_clk),
+    .desp_rst_n(desp_rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .soft_in(soft_in),
+    .soft_out(soft_out),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  // Soft-decision bus
+  localparam int SOFT_RANDOM = 0;
+  localparam int SOFT_TOGGLE = 1;
+  localparam int SOFT_QUIET = 2;
+  int soft_mode = SOFT_RANDOM;
+  logic [128:0] soft_history [2];
+  int soft_driven = 0;
+  longint soft_checked = 0;
+
+  // Drive and check on the falling edge, away from every flip-flop update.
+  // soft_out seen now must be the value driven two falling edges ago.
+  always @(negedge clk) begin
+    logic [128:0] next;
+    logic [159:0] noise;
+    if (checks_on && soft_driven >= 2) begin
+      soft_checked++;
+      if (soft_out !== soft_history[1])
+        fail($sformatf("soft_out 0x%0h is not soft_in two cycles earlier 0x%0h",
+                       soft_out, soft_history[1]));
+    end
+    case (soft_mode)
+      SOFT_TOGGLE: next = ~soft_in;
+      SOFT_QUIET: next = soft_in;
+      default: begin
+        noise = {random32(), random32(), random32(), random32(), random32()};
+        next = noise[128:0];
+      end
+    endcase
+    soft_in = next;
+    soft_history[1] = soft_history[0];
+    soft_history[0] = next;
+    soft_driven++;
+  end
+
+  // Reset checks: tready falls at once with either reset, tvalid is low during rst_n
+  always @(negedge rst_n or negedge desp_rst_n) begin
+    #(0.1 * 1ns);
+    if (checks_on && !(rst_n && desp_rst_n) && s_axis_tready !== 1'b0)
+      fail("s_axis_tready did not fall at once with the reset");
+    if (checks_on && !rst_n && m_axis_tvalid !== 1'b0)
+      fail("m_axis_tvalid did not fall at once with rst_n");
+  end
+
+  always @(negedge desp_clk) begin
+    if (checks_on && !(rst_n && desp_rst_n) && s_axis_tready !== 1'b0)
+      fail("s_axis_tready high during a reset");
+  end
+
+  // Ingress driver
+  bit driver_busy = 1'b0;
+  real driver_time = -1.0;
+  real accept_time = 0.0;
+  longint beats_accepted = 0;
+  int last_wait = 0;
+  bit abort_stream = 1'b0;
+  event beat_accepted;
+
+  // Present one beat on a falling edge and hold it until a rising edge takes
+  // it. The reset check at the rising edge covers a reset that dropped
+  // tready after the falling edge. Returns 0 when the stream was aborted.
+  task automatic send_beat(input logic tuser, input logic tlast, input logic [95:0] tdata,
+                           output bit taken);
+    logic ready;
+    int waited;
+    taken = 1'b0;
+    waited = 0;
+    while (driver_busy) @(negedge desp_clk);
+    driver_busy = 1'b1;
+    if (now_ns() != driver_time) @(negedge desp_clk);
+    s_axis_tvalid = 1'b1;
+    s_axis_tuser = tuser;
+    s_axis_tlast = tlast;
+    s_axis_tdata = tdata;
+    forever begin
+      ready = s_axis_tready;
+      @(posedge desp_clk);
+      if (ready === 1'b1 && rst_n && desp_rst_n) begin
+        taken = 1'b1;
+        break;
+      end
+      if (abort_stream) break;
+      @(negedge desp_clk);
+      waited++;
+    end
+    if (taken) begin
+      beats_accepted++;
+      accept_time = now_ns();
+      last_wait = waited;
+      ->beat_accepted;
+    end
+    @(negedge desp_clk);
+    s_axis_tvalid = 1'b0;
+    driver_time = now_ns();
+    driver_busy = 1'b0;
+  endtask
+
+  task automatic put_beat(input logic tuser, input logic tlast, input logic [95:0] tdata);
+    bit taken;
+    send_beat(tuser, tlast, tdata, taken);
+  endtask
+
+  task automatic idle_link(input int cycles);
+    repeat (cycles) @(negedge desp_clk);
+    driver_time = now_ns();
+  endtask
+
+  function automatic logic [95:0] config_data(input logic [7:0] opcode,
+                                              input logic [23:0] address,
+                                              input logic [63:0] data);
+    return {opcode, address, data};
+  endfunction
+
+  task automatic write_register(input logic [23:0] address, input logic [63:0] data);
+    put_beat(1'b1, 1'b0, config_data(OP_WRITE, address, data));
+  endtask
+
+  // Egress sink and monitor
+  int sink_percent = 100;
+  bit sink_hold = 1'b0;
+  bit take_pending = 1'b0;
+  logic [65:0] take_beat;
+  bit stall_pending = 1'b0;
+  logic [65:0] stall_beat;
+  longint egress_total = 0;
+
+  int report_position = 0;
+  logic [63:0] report_beats [REPORT_BEATS];
+  int reports_seen = 0;
+  logic [31:0] report_numbers [$];
+  logic [7:0] last_report_flags = 8'h00;
+  int tracking_reports = 0;
+
+  logic [63:0] answer_queue [$];
+  int answers_pending = 0;
+
+  bit case_active = 1'b0;
+  int case_received = 0;
+  int expect_index = 0;
+  int case_mismatches = 0;
+  logic [111:0] stim [STIM_WORDS];
+  logic [67:0] expect_beats [EXPECT_WORDS];
+
+  // Choose tready for the coming rising edge, then sample the outputs
+  always @(negedge clk) begin
+    logic [65:0] beat;
+    if (sink_hold) m_axis_tready = 1'b0;
+    else if (sink_percent >= 100) m_axis_tready = 1'b1;
+    else m_axis_tready = random_below(100) < sink_percent;
+    beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+    if (checks_on && !rst_n && m_axis_tvalid !== 1'b0)
+      fail("m_axis_tvalid high during rst_n");
+    if (checks_on && rst_n && stall_pending) begin
+      if (m_axis_tvalid !== 1'b1)
+        fail("m_axis_tvalid fell before the beat was taken");
+      else if (beat !== stall_beat)
+        fail($sformatf("m_axis beat changed while stalled: 0x%0h became 0x%0h",
+                       stall_beat, beat));
+    end
+    stall_pending = checks_on && rst_n && m_axis_tvalid === 1'b1 && !m_axis_tready;
+    stall_beat = beat;
+    take_pending = checks_on && rst_n && m_axis_tvalid === 1'b1 && m_axis_tready;
+    take_beat = beat;
+  end
+
+  always @(posedge clk) begin
+    if (take_pending && rst_n) egress_beat(take_beat);
+    take_pending = 1'b0;
+  end
+
+  // A core reset abandons a packet in flight
+  always @(negedge rst_n) begin
+    report_position = 0;
+    stall_pending = 1'b0;
+  end
+
+  function automatic void egress_beat(input logic [65:0] beat);
+    logic tuser;
+    logic tlast;
+    logic [63:0] data;
+    tuser = beat[65];
+    tlast = beat[64];
+    data = beat[63:0];
+    egress_total++;
+
+    // Packet framing
+    if (report_position > 0) begin
+      if (tuser) begin
+        fail($sformatf("read answer inside a report at beat %0d", report_position));
+        report_position = 0;
+      end else begin
+        report_beats[report_position] = data;
+        if (report_position == REPORT_BEATS - 1) begin
+          if (!tlast) fail("report beat 10 without tlast");
+          report_position = 0;
+          report_done();
+        end else begin
+          if (tlast) fail($sformatf("report ended at beat %0d", report_position));
+          report_position = tlast ? 0 : report_position + 1;
+        end
+      end
+    end else if (tuser) begin
+      if (!tlast) fail("read answer without tlast");
+    end else begin
+      report_beats[0] = data;
+      if (tlast) fail("report of one beat");
+      else report_position = 1;
+    end
+
+    // Case comparison, or read answers for the test code
+    if (case_active) begin
+      compare_beat(beat);
+    end else if (tuser) begin
+      if (answers_pending == 0) begin
+        fail($sformatf("unrequested read answer 0x%0h", data));
+      end else begin
+        answers_pending--;
+        answer_queue.push_back(data);
+      end
+    end
+  endfunction
+
+  function automatic void report_done();
+    logic [63:0] head;
+    logic [7:0] flags;
+    head = report_beats[0];
+    flags = head[55:48];
+    reports_seen++;
+    report_numbers.push_back(head[31:0]);
+    last_report_flags = flags;
+    if (flags[0] && flags[1]) tracking_reports++;
+    if (head[63:56] != REPORT_MARKER)
+      fail($sformatf("report marker 0x%0h", head[63:56]));
+    if (flags[7:5] != 3'b000)
+      fail($sformatf("report flags 0x%0h have reserved bits set", flags));
+    // R10: the tracker update finishes before the block boundary
+    if (flags[4])
+      fail($sformatf("report %0d has the late flag set", head[31:0]));
+    if (head[47:40] > 8'd127)
+      fail($sformatf("direct peak bin %0d out of range", head[47:40]));
+    if (head[39:32] < 8'd128)
+      fail($sformatf("mirrored peak bin %0d out of range", head[39:32]));
+    if (report_beats[2][63:56] != 8'h00)
+      fail("report beat 2 bits [63:56] are not 0");
+  endfunction
+
+  function automatic void compare_beat(input logic [65:0] beat);
+    logic [67:0] expected;
+    expected = expect_beats[expect_index];
+    case_received++;
+    if (expected[67]) begin
+      case_mismatches++;
+      fail($sformatf("egress beat %0d beyond the %0d expected: user %0b last %0b data 0x%016h",
+                     case_received - 1, expect_index, beat[65], beat[64], beat[63:0]));
+      return;
+    end
+    if (expected[65:0] !== beat) begin
+      case_mismatches++;
+      fail($sformatf("egress beat %0d: got user %0b last %0b data 0x%016h, expected user %0b last %0b data 0x%016h",
+                     expect_index, beat[65], beat[64], beat[63:0],
+                     expected[65], expected[64], expected[63:0]));
+    end
+    expect_index++;
+  endfunction
+
+  // Register reads for the test code
+  task automatic wait_answer(input string what, output logic [63:0] value);
+    int waited;
+    waited = 0;
+    while (answer_queue.size() == 0 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (answer_queue.size() == 0) begin
+      fail($sformatf("no answer to the read of %s", what));
+      value = '0;
+    end else begin
+      value = answer_queue.pop_front();
+    end
+  endtask
+
+  task automatic read_register(input logic [23:0] address, output logic [63:0] value);
+    bit taken;
+    answers_pending++;
+    send_beat(1'b1, 1'b0, config_data(OP_READ, address, 64'h0), taken);
+    if (!taken) begin
+      answers_pending--;
+      fail($sformatf("read of 0x%0h not taken", address));
+      value = '0;
+      return;
+    end
+    wait_answer($sformatf("register 0x%0h", address), value);
+  endtask
+
+  task automatic check_register(input string name, input logic [23:0] address,
+                                input logic [63:0] expected);
+    logic [63:0] value;
+    read_register(address, value);
+    check_value(name, value, expected);
+  endtask
+
+  // Forget answers that a reset may or may not have let through
+  task automatic flush_answers();
+    repeat (200) @(posedge clk);
+    answers_pending = 0;
+    answer_queue.delete();
+  endtask
+
+  task automatic wait_status(input int bit_index, input logic level, input int limit,
+                             input string what);
+    logic [63:0] status;
+    int polls;
+    polls = 0;
+    forever begin
+      read_register(REG_STATUS, status);
+      if (status[bit_index] === level) break;
+      polls++;
+      if (polls * 50 > limit) begin
+        fail($sformatf("STATUS bit %0d did not reach %0b: %s", bit_index, level, what));
+        break;
+      end
+      repeat (50) @(posedge clk);
+    end
+  endtask
+
+  // Snapshot beats
+  function automatic logic [95:0] element_beat(input logic [11:0] i0, input logic [11:0] q0,
+                                               input logic [11:0] i1, input logic [11:0] q1,
+                                               input logic [11:0] i2, input logic [11:0] q2,
+                                               input logic [11:0] i3, input logic [11:0] q3);
+    return {q3, i3, q2, i2, q1, i1, q0, i0};
+  endfunction
+
+  task automatic send_random_snapshot();
+    for (int k = 0; k < 4; k++)
+      put_beat(1'b0, k == 3, {random32(), random32(), random32()});
+  endtask
+
+  // Resets. Edges are kept off every clock edge so that sampling stays clean.
+  function automatic bit near_edge(input real t);
+    return (t - clk_edge_last < 0.05 && t - clk_edge_last > -0.05)
+        || (clk_edge_next - t < 0.05 && clk_edge_next - t > -0.05)
+        || (t - desp_edge_last < 0.05 && t - desp_edge_last > -0.05)
+        || (desp_edge_next - t < 0.05 && desp_edge_next - t > -0.05);
+  endfunction
+
+  task automatic off_edge();
+    while (near_edge(now_ns())) #(0.13 * 1ns);
+  endtask
+
+  real core_release_time = 0.0;
+  real link_release_time = 0.0;
+
+  task automatic pulse_core_reset(input real delay, input int cycles);
+    #((delay) * 1ns);
+    off_edge();
+    rst_n = 1'b0;
+    checks_on = 1'b1;
+    #((cycles * clk_period) * 1ns);
+    off_edge();
+    rst_n = 1'b1;
+    core_release_time = now_ns();
+  endtask
+
+  task automatic pulse_link_reset(input real delay, input int cycles);
+    #((delay) * 1ns);
+    off_edge();
+    desp_rst_n = 1'b0;
+    checks_on = 1'b1;
+    #((cycles * desp_period) * 1ns);
+    off_edge();
+    desp_rst_n = 1'b1;
+    link_release_time = now_ns();
+  endtask
+
+  // Apply the chosen resets and hold a register write on the link across the
+  // release: it must be taken in the first cycle with tready high and take
+  // effect. With stop_case set, a case being played stops at the reset.
+  task automatic reset_with_access(input bit core, input bit link,
+                                   input real core_delay, input int core_cycles,
+                                   input real link_delay, input int link_cycles,
+                                   input logic [23:0] address, input logic [63:0] value,
+                                   input bit stop_case);
+    real released;
+    fork
+      if (core) pulse_core_reset(core_delay, core_cycles);
+      if (link) pulse_link_reset(link_delay, link_cycles);
+      begin
+        bit taken;
+        wait (!rst_n || !desp_rst_n);
+        if (stop_case) begin
+          case_active = 1'b0;
+          abort_stream = 1'b1;
+          wait (case_done);
+          abort_stream = 1'b0;
+        end
+        send_beat(1'b1, 1'b0, config_data(OP_WRITE, address, value), taken);
+      end
+    join
+    released = core && link ? (core_release_time > link_release_time ? core_release_time
+                                                                      : link_release_time)
+             : core ? core_release_time : link_release_time;
+    if (accept_time - released > 40 * desp_period)
+      fail($sformatf("link took %0.1f ns after the reset to accept a beat",
+                     accept_time - released));
+  endtask
+
+  // Start from whatever state power-up left: run both clocks with the resets
+  // released, then reset at a random moment.
+  task automatic start_up(input bit minimum);
+    #((5.0 + random_below(4000) / 100.0) * 1ns);
+    fork
+      pulse_core_reset(0.0, minimum ? 2 : 4);
+      pulse_link_reset(random_below(1000) / 100.0, minimum ? 2 : 3);
+    join
+    wait_link_ready("start-up reset");
+  endtask
+
+  task automatic wait_link_ready(input string what);
+    int waited;
+    waited = 0;
+    while (s_axis_tready !== 1'b1 && waited < 40) begin
+      @(negedge desp_clk);
+      waited++;
+    end
+    if (s_axis_tready !== 1'b1) fail($sformatf("s_axis_tready stayed low after the %s", what));
+    driver_time = -1.0;
+  endtask
+
+  // Case files
+  string case_name = "";
+  int stim_index = 0;
+  int run_index = -1;
+  int case_snapshots = 0;
+  int case_misaligned = 0;
+  int case_blocks = 0;
+  bit probe_rate = 1'b0;
+  real snapshot_times [$];
+  bit probe_stall = 1'b0;
+  int stall_max = 0;
+  int stall_beats = 0;
+  bit pad_stream = 1'b0;
+  bit case_done = 1'b0;
+  int case_snapshots_before_run = 0;
+
+  function automatic bit load_case(input string name);
+    int words;
+    int expected;
+    int group;
+    case_name = name;
+    case_done = 1'b0;
+    case_received = 0;
+    for (int i = 0; i < STIM_WORDS; i++) stim[i] = {8'hEE, 104'h0};
+    for (int i = 0; i < EXPECT_WORDS; i++) expect_beats[i] = {4'h4, 64'h0};
+    $readmemh({"tests/cases/", name, ".stim.hex"}, stim);
+    $readmemh({"tests/cases/", name, ".expect.hex"}, expect_beats);
+
+    words = -1;
+    run_index = -1;
+    for (int i = 0; i < STIM_WORDS; i++) begin
+      logic [111:0] word;
+      word = stim[i];
+      if (word[111:104] == 8'hFF) begin
+        words = i;
+        break;
+      end
+      if (!(word[111:104] inside {8'h00, 8'h01, 8'h02})) break;
+      if (word[111:104] == 8'h00 && word[97] && word[95:88] == OP_WRITE
+          && word[87:64] == REG_CONTROL && word[0])
+        run_index = i;
+    end
+    if (words < 0) begin
+      fail($sformatf("case %s: stimulus missing, unreadable or without an end marker", name));
+      return 1'b0;
+    end
+
+    expected = -1;
+    for (int i = 0; i < EXPECT_WORDS; i++) begin
+      if (expect_beats[i][67]) begin
+        expected = i;
+        break;
+      end
+      if (expect_beats[i][66]) break;
+    end
+    if (expected < 0) begin
+      fail($sformatf("case %s: expected egress missing or without an end marker", name));
+      return 1'b0;
+    end
+
+    // Count snapshots and misaligned groups as the block should
+    case_snapshots = 0;
+    case_snapshots_before_run = 0;
+    case_misaligned = 0;
+    group = 0;
+    for (int i = 0; i < words; i++) begin
+      logic [111:0] word;
+      word = stim[i];
+      if (word[111:104] != 8'h00 || word[97]) continue;
+      group++;
+      if (word[96]) begin
+        if (group != 4) case_misaligned++;
+        else if (run_index >= 0 && i > run_index) case_snapshots++;
+        else case_snapshots_before_run++;
+        group = 0;
+      end
+    end
+    case_blocks = case_snapshots / SNAPSHOTS_PER_BLOCK;
+    note($sformatf("case %s: %0d stimulus words, %0d expected egress beats, %0d snapshots after run",
+                   name, words, expected, case_snapshots));
+    return 1'b1;
+  endfunction
+
+  task automatic wait_case_egress(input int count, input int limit, output bit reached);
+    int waited;
+    waited = 0;
+    while (case_received < count && waited < limit && !abort_stream) begin
+      @(posedge clk);
+      waited++;
+    end
+    reached = case_received >= count;
+  endtask
+
+  // Play a loaded case and compare the egress with the expected beats. With
+  // pad_stream set, the last snapshot is repeated after the stimulus until
+  // every expected beat is in, for stationary cases whose snapshots a link
+  // reset may drop.
+  task automatic play_case();
+    int total;
+    int padded;
+    bit reached;
+    bit taken;
+    logic [95:0] last_snapshot [4];
+    total = 0;
+    while (!expect_beats[total][67]) total++;
+    case_received = 0;
+    expect_index = 0;
+    case_mismatches = 0;
+    snapshot_times.delete();
+    stall_max = 0;
+    stall_beats = 0;
+    case_active = 1'b1;
+
+    for (int i = 0; i < STIM_WORDS && !abort_stream; i++) begin
+      logic [111:0] word;
+      word = stim[i];
+      stim_index = i;
+      if (word[111:104] == 8'hFF) break;
+      case (word[111:104])
+        8'h00: begin
+          send_beat(word[97], word[96], word[95:0], taken);
+          if (taken && probe_stall && i < run_index) begin
+            stall_beats++;
+            if (last_wait > stall_max) stall_max = last_wait;
+          end
+          if (taken && probe_rate && i > run_index && !word[97] && word[96])
+            snapshot_times.push_back(accept_time);
+          if (!word[97]) last_snapshot[i % 4] = word[95:0];
+        end
+        8'h01: idle_link(int'(word[31:0]));
+        8'h02: begin
+          wait_case_egress(int'(word[31:0]), 200000, reached);
+          if (!reached && !abort_stream)
+            fail($sformatf("case %s: sync at word %0d waited for %0d egress beats, %0d came",
+                           case_name, i, word[31:0], case_received));
+        end
+        default: fail($sformatf("case %s: unknown stimulus word %0d", case_name, i));
+      endcase
+    end
+
+    // Pad a stationary stream until every report is in
+    padded = 0;
+    while (pad_stream && !abort_stream && expect_index < total && padded < 4096) begin
+      for (int k = 0; k < 4; k++) put_beat(1'b0, k == 3, last_snapshot[k]);
+      padded++;
+    end
+    if (padded > 0) note($sformatf("case %s: %0d snapshots of padding", case_name, padded));
+
+    wait_case_egress(total, 60000, reached);
+    if (abort_stream) begin
+      case_active = 1'b0;
+      case_done = 1'b1;
+      return;
+    end
+    if (!reached)
+      fail($sformatf("case %s: %0d of %0d expected egress beats came",
+                     case_name, case_received, total));
+
+    // Nothing more may follow
+    repeat (3000) @(posedge clk);
+    case_active = 1'b0;
+    case_done = 1'b1;
+    note($sformatf("case %s: %0d egress beats compared, %0d mismatches",
+                   case_name, expect_index, case_mismatches));
+  endtask
+
+  task automatic run_case(input string name);
+    if (load_case(name)) play_case();
+  endtask
+
+  // Core cycles per accepted snapshot, from the snapshots accepted after the
+  // FIFO has filled. The value is rounded up unless it lies within the
+  // measurement's error of the integer below.
+  task automatic report_rate();
+    int count;
+    real rate;
+    int figure;
+    count = snapshot_times.size();
+    if (count < 96) begin
+      fail($sformatf("only %0d snapshots timed for the rate", count));
+      return;
+    end
+    rate = (snapshot_times[count - 1] - snapshot_times[32]) / (count - 33) / clk_period;
+    figure = int'($ceil(rate - 0.05));
+    note($sformatf("%0d snapshots timed, %0.3f core cycles per snapshot", count - 33, rate));
+    $display("FIGURE cycles_per_snapshot %0d", figure);
+    if (figure > SLOT_CYCLES)
+      fail($sformatf("%0.3f core cycles per snapshot exceeds the slot of %0d", rate, SLOT_CYCLES));
+  endtask
+
+  // State after a stream: R10 asks for STATUS.late = 0 in the sustained runs
+  task automatic check_after_stream(input int blocks);
+    logic [63:0] status;
+    read_register(REG_STATUS, status);
+    note($sformatf("STATUS 0x%0h after %0d blocks", status, blocks));
+    if (status[LATE] !== 1'b0) fail("STATUS.late set after the stream");
+    if (status[RUNNING] !== 1'b1) fail("STATUS.running clear after the stream");
+    if (status[INIT] !== 1'b0 || status[BIST_BUSY] !== 1'b0)
+      fail("STATUS.init or STATUS.bist_busy set after the stream");
+    if (status[HISTORY] !== (blocks >= 1)) fail("STATUS.history wrong after the stream");
+    if (status[PUBLISHED] !== (blocks >= 2)) fail("STATUS.published wrong after the stream");
+    if (reports_seen > 0 && status[LOCKED] !== last_report_flags[0])
+      fail("STATUS.locked differs from the last report");
+    check_register("BLOCKS", REG_BLOCKS, 64'(blocks));
+  endtask
+
+  task automatic check_drops(input logic [15:0] steering, input logic [15:0] dropped,
+                             input logic [15:0] bad, input logic [15:0] misaligned);
+    check_register("DROPS", REG_DROPS, {misaligned, bad, dropped, steering});
+  endtask
+
+  task automatic load_random_steering();
+    for (int memory = 0; memory < 4; memory++)
+      for (int bin = 0; bin < 256; bin++)
+        put_beat(1'b1, 1'b0, config_data(OP_STEERING, 24'((memory << 8) | bin),
+                                         {random32(), random32()}));
+  endtask
+
+  task automatic start_run();
+    write_register(REG_CONTROL, 64'h1);
+    idle_link(1000);
+  endtask
+
+  // acquisition: sustained workload at the full snapshot rate. R1 (reset to
+  // the third report and beyond equal to the model), R10, throughput, bus.
+  task automatic test_acquisition();
+    watchdog_ns = 600.0e3;
+    start_up(1'b0);
+    repeat (64) @(negedge clk);
+    soft_mode = SOFT_TOGGLE;
+    probe_rate = 1'b1;
+    run_case("acquisition");
+    probe_rate = 1'b0;
+    report_rate();
+    if (reports_seen < 3) fail($sformatf("only %0d reports", reports_seen));
+    check_after_stream(case_blocks);
+    check_drops(16'd0, 16'd0, 16'd0, 16'd0);
+    note($sformatf("%0d soft_out cycles checked", soft_checked));
+  endtask
+
+  // tracking: lock reached and tracking sweeps, at the full snapshot rate
+  task automatic test_tracking();
+    watchdog_ns = 800.0e3;
+    start_up(1'b0);
+    repeat (64) @(negedge clk);
+    soft_mode = SOFT_TOGGLE;
+    run_case("tracking");
+    note($sformatf("%0d of %0d reports locked with a tracking sweep", tracking_reports,
+                   reports_seen));
+    if (tracking_reports < 3) fail("fewer than three tracking reports");
+    if (last_report_flags[0] !== 1'b1) fail("the last report is not locked");
+    check_after_stream(case_blocks);
+    check_drops(16'd0, 16'd0, 16'd0, 16'd0);
+  endtask
+
+  // idle: running, no snapshots, quiet bus
+  task automatic test_idle();
+    longint egress_mark;
+    watchdog_ns = 200.0e3;
+    soft_mode = SOFT_QUIET;
+    start_up(1'b0);
+    start_run();
+    egress_mark = egress_total;
+    idle_link(5000);
+    if (egress_total != egress_mark) fail("egress beats while idle");
+    if (s_axis_tready !== 1'b1) fail("s_axis_tready low while idle");
+    check_after_stream(0);
+    check_drops(16'd0, 16'd0, 16'd0, 16'd0);
+  endtask
+
+  // config: R5 and the register map
+  task automatic test_config();
+    logic [63:0] value;
+    watchdog_ns = 300.0e3;
+    // R5: a write in the first cycle after reset, read back
+    fork
+      start_up(1'b1);
+      begin
+        bit taken;
+        wait (!rst_n);
+        send_beat(1'b1, 1'b0, config_data(OP_WRITE, REG_BETA, 64'h1234), taken);
+      end
+    join
+    check_register("BETA after the first-cycle write", REG_BETA, 64'h1234);
+
+    // Reset values
+    check_register("ID", REG_ID, ID_VALUE);
+    check_register("CONTROL", REG_CONTROL, 64'h0);
+    check_register("STATUS", REG_STATUS, 64'h0);
+    check_register("BIST", REG_BIST, 64'h0);
+    check_register("FLOOR", REG_FLOOR, FLOOR_RESET);
+    check_register("SMOOTH", REG_SMOOTH, SMOOTH_RESET);
+    check_register("LOCK_ON", REG_LOCK_ON, LOCK_ON_RESET);
+    check_register("LOCK_OFF", REG_LOCK_OFF, LOCK_OFF_RESET);
+    check_register("DROPS", REG_DROPS, 64'h0);
+    check_register("BLOCKS", REG_BLOCKS, 64'h0);
+
+    // Unused bits read as 0 and ignore writes
+    write_register(REG_BETA, '1);
+    write_register(REG_FLOOR, '1);
+    write_register(REG_SMOOTH, '1);
+    write_register(REG_LOCK_ON, '1);
+    write_register(REG_LOCK_OFF, '1);
+    write_register(REG_CONTROL, 64'hFFFF_FFFF_FFFF_FFFE);
+    check_register("BETA all ones", REG_BETA, 64'hFFFF);
+    check_register("FLOOR all ones", REG_FLOOR, 64'h1F);
+    check_register("SMOOTH all ones", REG_SMOOTH, 64'hF0F);
+    check_register("LOCK_ON all ones", REG_LOCK_ON, 64'hFF_FFFF_FFFF);
+    check_register("LOCK_OFF all ones", REG_LOCK_OFF, 64'hFF_FFFF_FFFF);
+    check_register("CONTROL with run clear", REG_CONTROL, 64'h0);
+    write_register(REG_BETA, 64'h0000_0000_0001_8001);
+    check_register("BETA masked", REG_BETA, 64'h8001);
+    check_register("DROPS after legal writes", REG_DROPS, 64'h0);
+
+    // Bad packets: read-only and unlisted writes, unlisted reads, bad
+    // opcodes, steering addresses with high bits
+    write_register(REG_ID, 64'h5A5A);
+    write_register(REG_STATUS, '1);
+    write_register(REG_BIST, '1);
+    write_register(REG_BLOCKS, '1);
+    write_register(24'h00B, 64'h1);
+    write_register(24'hFFFFFF, 64'h1);
+    check_register("unlisted register 0x00B", 24'h00B, 64'h0);
+    check_register("unlisted register 0x800", 24'h800, 64'h0);
+    put_beat(1'b1, 1'b0, config_data(8'h00, REG_BETA, 64'h1));
+    put_beat(1'b1, 1'b0, config_data(8'h05, REG_BETA, 64'h1));
+    put_beat(1'b1, 1'b1, config_data(8'hFF, REG_BETA, 64'h1));
+    put_beat(1'b1, 1'b0, config_data(OP_STEERING, 24'h000400, 64'h1));
+    put_beat(1'b1, 1'b0, config_data(OP_STEERING, 24'h800000, 64'h1));
+    check_register("ID after the bad writes", REG_ID, ID_VALUE);
+    check_register("BETA after the bad packets", REG_BETA, 64'h8001);
+    check_drops(16'd0, 16'd0, 16'd13, 16'd0);
+    // DROPS clears on any write and the write is not counted
+    write_register(REG_DROPS, 64'h0);
+    check_register("DROPS after clear", REG_DROPS, 64'h0);
+    write_register(REG_DROPS, '1);
+    check_register("DROPS after a second clear", REG_DROPS, 64'h0);
+
+    // tlast is ignored on configuration beats and they are not snapshot beats
+    put_beat(1'b1, 1'b1, config_data(OP_WRITE, REG_FLOOR, 64'd9));
+    put_beat(1'b1, 1'b1, config_data(OP_WRITE, REG_FLOOR, 64'd10));
+    check_register("FLOOR written with tlast", REG_FLOOR, 64'd10);
+    check_drops(16'd0, 16'd0, 16'd0, 16'd0);
+
+    // R5: a write after a long idle, stopped, read back
+    idle_link(3000);
+    write_register(REG_SMOOTH, 64'h0302);
+    check_register("SMOOTH after a long idle", REG_SMOOTH, 64'h302);
+
+    // Run and stop
+    write_register(REG_CONTROL, 64'h1);
+    check_register("CONTROL run", REG_CONTROL, 64'h1);
+    wait_status(RUNNING, 1'b1, 4000, "run");
+    read_register(REG_STATUS, value);
+    check_value("STATUS while running", value & 64'hFF, 64'h01);
+    write_register(REG_CONTROL, 64'h1);
+    check_register("CONTROL run again", REG_CONTROL, 64'h1);
+    check_register("STATUS after run again", REG_STATUS, 64'h1);
+
+    // R5: a write after a long idle, running, read back
+    idle_link(3000);
+    write_register(REG_LOCK_ON, 64'h05_1234_5678);
+    check_register("LOCK_ON after a long idle while running", REG_LOCK_ON, 64'h05_1234_5678);
+    check_register("BLOCKS while running without snapshots", REG_BLOCKS, 64'h0);
+
+    write_register(REG_CONTROL, 64'h0);
+    check_register("CONTROL stop", REG_CONTROL, 64'h0);
+    check_register("STATUS stopped", REG_STATUS, 64'h0);
+    write_register(REG_CONTROL, 64'h0);
+    check_register("STATUS stopped again", REG_STATUS, 64'h0);
+    check_drops(16'd0, 16'd0, 16'd0, 16'd0);
+
+    // The core reset restores every register
+    pulse_core_reset(0.0, 3);
+    wait_link_ready("core reset");
+    check_register("BETA after reset", REG_BETA, BETA_RESET);
+    check_register("FLOOR after reset", REG_FLOOR, FLOOR_RESET);
+    check_register("SMOOTH after reset", REG_SMOOTH, SMOOTH_RESET);
+    check_register("LOCK_ON after reset", REG_LOCK_ON, LOCK_ON_RESET);
+    check_register("LOCK_OFF after reset", REG_LOCK_OFF, LOCK_OFF_RESET);
+    check_register("CONTROL after reset", REG_CONTROL, 64'h0);
+  endtask
+
+  // modes: parameters other than the reset values, changes at block
+  // boundaries, stop and restart. R7: a steering write while running is
+  // refused and counted, the stream keeps flowing and later reports match.
+  task automatic test_modes();
+    watchdog_ns = 1.0e6;
+    start_up(1'b0);
+    run_case("modes");
+    check_after_stream(case_blocks);
+    check_drops(16'd1, 16'd0, 16'd0, 16'd0);
+  endtask
+
+  // bist: R3 (BIST passes on every memory), R2 (BIST, steering reload, run,
+  // reports equal to the model; a steering write during BIST is refused and
+  // counted), BIST start while running refused
+  task automatic test_bist();
+    logic [63:0] value;
+    real started;
+    watchdog_ns = 600.0e3;
+    start_up(1'b0);
+    check_register("BIST after reset", REG_BIST, 64'h0);
+
+    put_beat(1'b1, 1'b0, config_data(OP_BIST, 24'h0, 64'h0));
+    started = accept_time;
+    // Steering write, run and a second start while BIST runs
+    put_beat(1'b1, 1'b0, config_data(OP_STEERING, 24'h0, 64'hFFFF_FFFF_FFFF_FFFF));
+    write_register(REG_CONTROL, 64'h1);
+    put_beat(1'b1, 1'b0, config_data(OP_BIST, 24'h0, 64'h0));
+    read_register(REG_STATUS, value);
+    if (value[BIST_BUSY] !== 1'b1) fail("STATUS.bist_busy clear during BIST");
+    if (value[RUNNING] !== 1'b0 || value[INIT] !== 1'b0)
+      fail("run took effect during BIST");
+    check_register("CONTROL during BIST", REG_CONTROL, 64'h0);
+    wait_status(BIST_BUSY, 1'b0, 20000, "BIST end");
+    note($sformatf("BIST took about %0.0f core cycles", (now_ns() - started) / clk_period));
+    check_register("BIST result", REG_BIST, BIST_PASSED);
+    check_register("CONTROL after BIST", REG_CONTROL, 64'h0);
+    check_drops(16'd1, 16'd0, 16'd2, 16'd0);
+    write_register(REG_DROPS, 64'h0);
+
+    // Reload, run, reports equal to the model
+    run_case("reload");
+    check_after_stream(case_blocks);
+    check_drops(16'd0, 16'd0, 16'd0, 16'd0);
+
+    // BIST start while running is refused and keeps the last result
+    put_beat(1'b1, 1'b0, config_data(OP_BIST, 24'h0, 64'h0));
+    read_register(REG_STATUS, value);
+    if (value[BIST_BUSY] !== 1'b0) fail("BIST started while running");
+    if (value[RUNNING] !== 1'b1) fail("BIST start stopped the block");
+    check_register("BIST after a refused start", REG_BIST, BIST_PASSED);
+    check_drops(16'd0, 16'd0, 16'd1, 16'd0);
+
+    // A second BIST after the block has run
+    write_register(REG_CONTROL, 64'h0);
+    put_beat(1'b1, 1'b0, config_data(OP_BIST, 24'h0, 64'h0));
+    read_register(REG_BIST, value);
+    if (value[16] !== 1'b0) fail("a new BIST run did not clear the result");
+    wait_status(BIST_BUSY, 1'b0, 20000, "second BIST end");
+    check_register("second BIST result", REG_BIST, BIST_PASSED);
+  endtask
+
+  // backpressure: random sink stalls with reports and reads compared, reads
+  // answered in order once tready returns, reports dropped and counted
+  task automatic test_backpressure();
+    logic [63:0] expected [12];
+    logic [63:0] value;
+    longint egress_mark;
+    int first_report;
+    int skipped;
+    watchdog_ns = 800.0e3;
+    start_up(1'b0);
+    sink_percent = 35;
+    run_case("backpressure");
+    sink_percent = 100;
+    check_after_stream(case_blocks);
+
+    // Twelve reads while tready is low
+    write_register(REG_BETA, 64'hC001);
+    write_register(REG_FLOOR, 64'd7);
+    write_register(REG_SMOOTH, 64'h0502);
+    write_register(REG_LOCK_ON, 64'h02_0000_1111);
+    write_register(REG_LOCK_OFF, 64'h04_0000_2222);
+    expected = '{ID_VALUE, 64'hC001, 64'd7, 64'h0502, 64'h02_0000_1111, 64'h04_0000_2222,
+                 ID_VALUE, 64'd7, 64'hC001, 64'h04_0000_2222, 64'h0502, 64'h1};
+    sink_hold = 1'b1;
+    egress_mark = egress_total;
+    fork
+      begin
+        logic [23:0] addresses [12];
+        addresses = '{REG_ID, REG_BETA, REG_FLOOR, REG_SMOOTH, REG_LOCK_ON, REG_LOCK_OFF,
+                      REG_ID, REG_FLOOR, REG_BETA, REG_LOCK_OFF, REG_SMOOTH, REG_CONTROL};
+        for (int k = 0; k < 12; k++) begin
+          answers_pending++;
+          put_beat(1'b1, 1'b0, config_data(OP_READ, addresses[k], 64'h0));
+        end
+      end
+      begin
+        repeat (400) @(posedge clk);
+        if (egress_total != egress_mark) fail("egress beats taken while tready was low");
+        note($sformatf("%0d beats accepted while the sink was held", beats_accepted));
+        sink_hold = 1'b0;
+      end
+    join
+    foreach (expected[k]) begin
+      wait_answer($sformatf("held read %0d", k), value);
+      check_value($sformatf("held read %0d", k), value, expected[k]);
+    end
+
+    // Hold the sink over two report times while snapshots flow, then let a
+    // further report through
+    write_register(REG_DROPS, 64'h0);
+    first_report = report_numbers.size();
+    sink_hold = 1'b1;
+    repeat (3 * SNAPSHOTS_PER_BLOCK) send_random_snapshot();
+    sink_hold = 1'b0;
+    repeat (SNAPSHOTS_PER_BLOCK + 16) send_random_snapshot();
+    repeat (8000) @(posedge clk);
+    skipped = 0;
+    for (int k = first_report; k < report_numbers.size(); k++) begin
+      if (report_numbers[k] <= report_numbers[k - 1])
+        fail("report numbers out of order after the held sink");
+      else skipped += int'(report_numbers[k] - report_numbers[k - 1] - 1);
+    end
+    read_register(REG_DROPS, value);
+    note($sformatf("%0d reports after the held sink, %0d counted as dropped, numbers skip %0d",
+                   report_numbers.size() - first_report, value[31:16], skipped));
+    if (value[31:16] == 16'd0) fail("no report counted as dropped");
+    if (report_numbers.size() - first_report < 2) fail("too few reports after the held sink");
+  endtask
+
+  // stream: snapshot beats while stopped never stall and are discarded,
+  // misaligned groups realign at tlast and are counted, reports match
+  task automatic test_stream();
+    logic [63:0] value;
+    watchdog_ns = 600.0e3;
+    start_up(1'b0);
+    probe_stall = 1'b1;
+    if (load_case("stream")) begin
+      play_case();
+      note($sformatf("%0d beats and %0d snapshots before run, longest wait %0d cycles",
+                     stall_beats, case_snapshots_before_run, stall_max));
+      if (case_snapshots_before_run <= 10) fail("ten snapshots or fewer before run");
+      if (stall_max != 0) fail($sformatf("a beat waited %0d cycles before run", stall_max));
+      check_after_stream(case_blocks);
+      if (case_misaligned == 0) fail("the stream case has no misaligned group");
+      check_drops(16'd0, 16'd0, 16'd0, 16'(case_misaligned));
+    end
+    probe_stall = 1'b0;
+
+    // Stop and stream on: no stall, nothing counted
+    write_register(REG_CONTROL, 64'h0);
+    stall_max = 0;
+    for (int s = 0; s < 16; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        put_beat(1'b0, k == 3, {random32(), random32(), random32()});
+        if (last_wait > stall_max) stall_max = last_wait;
+      end
+    end
+    if (stall_max != 0) fail($sformatf("a beat waited %0d cycles while stopped", stall_max));
+    read_register(REG_STATUS, value);
+    check_value("STATUS after stop", value & 64'h7, 64'h0);
+    check_drops(16'd0, 16'd0, 16'd0, 16'(case_misaligned));
+  endtask
+
+  // resets (R4, R1): the core reset alone and both resets together, from a
+  // random start, in mid-traffic, at the minimum length, at every phase
+  // across a transfer, each followed by a first-cycle access
+  task automatic core_reset_midstream(input bit both);
+    bit loaded;
+    loaded = load_case("restart");
+    if (!loaded) return;
+    sink_percent = 20;
+    fork
+      play_case();
+      begin
+        // Hit the middle of report 1 on the egress
+        wait (case_received >= REPORT_BEATS + 5 || case_done);
+        reset_with_access(1'b1, both, 0.0, 2, 1.7, 2, REG_FLOOR, 64'd21, 1'b1);
+      end
+    join
+    abort_stream = 1'b0;
+    sink_percent = 100;
+    answers_pending = 0;
+    check_register("FLOOR written in the first cycle", REG_FLOOR, 64'd21);
+    check_register("BETA after the reset", REG_BETA, BETA_RESET);
+    check_register("CONTROL after the reset", REG_CONTROL, 64'h0);
+    write_register(REG_FLOOR, FLOOR_RESET);
+  endtask
+
+  task automatic core_reset_sweep(input bit both, input int steps);
+    logic [63:0] value;
+    for (int k = 0; k < steps; k++) begin
+      real offset;
+      real link_delay;
+      int step;
+      logic [63:0] first;
+      offset = 0.1 + k * 1.37;
+      link_delay = both ? (k % 5 - 2) * 3.3 : 0.0;
+      step = k % 16;
+      first = {52'h0, 4'(step), 4'h0, 4'(15 - step)};
+      desp_shift = (k % 7) * 0.83;
+      answers_pending = k % 3 == 1 ? 1 : 0;
+      fork
+        begin
+          bit taken;
+          // Alternate a write and a read as the beat in transfer
+          if (k % 3 == 1) send_beat(1'b1, 1'b0, config_data(OP_READ, REG_ID, 64'h0), taken);
+          else send_beat(1'b1, 1'b0, config_data(OP_WRITE, REG_BETA, 64'h2000 + 64'(k)), taken);
+        end
+        begin
+          @(beat_accepted);
+          #((offset) * 1ns);
+          reset_with_access(1'b1, both, link_delay < 0.0 ? -link_delay : 0.0, 2 + k % 3 / 2,
+                            link_delay > 0.0 ? link_delay : 0.0, 2 + k % 4 / 3,
+                            REG_SMOOTH, first, 1'b0);
+        end
+      join
+      // A read answered before the reset may have left; no answer may follow it
+      answers_pending = 0;
+      answer_queue.delete();
+      check_register($sformatf("BETA after reset at %0.2f ns", offset), REG_BETA, BETA_RESET);
+      check_register($sformatf("SMOOTH first access after reset at %0.2f ns", offset),
+                     REG_SMOOTH, first);
+    end
+    check_drops(16'd0, 16'd0, 16'd0, 16'd0);
+  endtask
+
+  task automatic test_resets();
+    watchdog_ns = 1.5e6;
+    // Random start at the minimum length, then the first-cycle access
+    fork
+      start_up(1'b1);
+      begin
+        bit taken;
+        wait (!rst_n);
+        send_beat(1'b1, 1'b0, config_data(OP_WRITE, REG_LOCK_OFF, 64'h07_0000_0100), taken);
+      end
+    join
+    check_register("LOCK_OFF written in the first cycle", REG_LOCK_OFF, 64'h07_0000_0100);
+    write_register(REG_LOCK_OFF, LOCK_OFF_RESET);
+
+    // R1 from the random start
+    run_case("restart");
+    write_register(REG_CONTROL, 64'h0);
+
+    // Core reset alone in mid-traffic, then reports from reset again
+    note("core reset alone in mid-traffic");
+    core_reset_midstream(1'b0);
+    run_case("restart");
+    write_register(REG_CONTROL, 64'h0);
+
+    // Both resets together in mid-traffic
+    note("both resets in mid-traffic");
+    core_reset_midstream(1'b1);
+    run_case("restart");
+
+    // Phase sweeps across a transfer
+    write_register(REG_CONTROL, 64'h0);
+    note("core reset sweep");
+    core_reset_sweep(1'b0, 24);
+    note("both resets sweep");
+    core_reset_sweep(1'b1, 24);
+  endtask
+
+  // link_reset (R4): the despreader reset alone in mid-traffic on a stationary
+  // stream, reports equal to the model; phase sweep across a transfer with a
+  // first-cycle access
+  task automatic link_reset_sweep(input int steps);
+    logic [63:0] beta;
+    logic [63:0] value;
+    read_register(REG_BETA, beta);
+    write_register(REG_DROPS, 64'h0);
+    for (int k = 0; k < steps; k++) begin
+      real offset;
+      logic [63:0] written;
+      int step;
+      logic [63:0] first;
+      bit read_in_transfer;
+      offset = 0.1 + k * 1.53;
+      written = 64'h3000 + 64'(k);
+      step = k % 16;
+      first = {52'h0, 4'(15 - step), 4'h0, 4'(step)};
+      read_in_transfer = k % 3 == 1;
+      desp_shift = (k % 5) * 1.1;
+      answers_pending = read_in_transfer ? 1 : 0;
+      fork
+        begin
+          bit taken;
+          if (read_in_transfer)
+            send_beat(1'b1, 1'b0, config_data(OP_READ, REG_ID, 64'h0), taken);
+          else send_beat(1'b1, 1'b0, config_data(OP_WRITE, REG_BETA, written), taken);
+        end
+        begin
+          @(beat_accepted);
+          #((offset) * 1ns);
+          reset_with_access(1'b0, 1'b1, 0.0, 0, 0.0, k % 4 == 3 ? 7 : 2, REG_SMOOTH, first,
+                            1'b0);
+        end
+      join
+      // The beat in transfer is either executed once or lost
+      repeat (200) @(posedge clk);
+      if (answer_queue.size() > 1) fail("a read in transfer was answered twice");
+      if (answer_queue.size() == 1) check_value("read in transfer", answer_queue[0], ID_VALUE);
+      answer_queue.delete();
+      answers_pending = 0;
+      read_register(REG_BETA, value);
+      if (value !== beta && (read_in_transfer || value !== written))
+        fail($sformatf("BETA 0x%0h after a link reset at %0.2f ns, neither 0x%0h nor 0x%0h",
+                       value, offset, beta, written));
+      beta = value;
+      check_register($sformatf("SMOOTH first access after link reset at %0.2f ns", offset),
+                     REG_SMOOTH, first);
+    end
+
+    // A second reset while the first one's handshake is still running
+    for (int k = 0; k < 4; k++) begin
+      pulse_link_reset(0.7 * k, 2);
+      repeat (1 + 2 * k) @(negedge desp_clk);
+      reset_with_access(1'b0, 1'b1, 0.0, 0, 0.3, 2, REG_LOCK_ON, 64'h01_0000_0000 + 64'(k),
+                        1'b0);
+      check_register("LOCK_ON after back-to-back link resets", REG_LOCK_ON,
+                     64'h01_0000_0000 + 64'(k));
+    end
+    check_drops(16'd0, 16'd0, 16'd0, 16'd0);
+  endtask
+
+  task automatic test_link_reset();
+    logic [63:0] value;
+    int resets;
+    watchdog_ns = 800.0e3;
+    start_up(1'b0);
+    if (load_case("stationary")) begin
+      pad_stream = 1'b1;
+      resets = 0;
+      fork
+        play_case();
+        begin
+          // Six resets spread over the snapshots, each at its own phase and length
+          wait (run_index >= 0 && stim_index > run_index + 1);
+          for (int k = 0; k < 6; k++) begin
+            longint target;
+            target = beats_accepted + 80 + 30 * k;
+            wait (beats_accepted >= target || case_done);
+            if (case_done) break;
+            #((0.3 + k * 2.9) * 1ns);
+            pulse_link_reset(0.0, k == 2 ? 9 : 2 + k % 2);
+            resets++;
+          end
+        end
+      join
+      pad_stream = 1'b0;
+      note($sformatf("%0d link resets during the stationary stream", resets));
+      read_register(REG_STATUS, value);
+      if (value[LATE] !== 1'b0) fail("STATUS.late set after the stream");
+      if (value[RUNNING] !== 1'b1) fail("a link reset stopped the block");
+      read_register(REG_BLOCKS, value);
+      if (value < 64'(case_blocks) || value > 64'(case_blocks + 1))
+        fail($sformatf("BLOCKS %0d after %0d blocks of stimulus", value, case_blocks));
+      read_register(REG_DROPS, value);
+      if (value[31:0] !== 32'h0) fail("steering or report drops after the link resets");
+      note($sformatf("%0d misaligned groups after the link resets", value[63:48]));
+    end
+    note("link reset sweep");
+    link_reset_sweep(30);
+  endtask
+
+  // Test sequencer
+  initial begin
+    string name;
+    #(0.01 * 1ns);
+    if ($value$plusargs("test=%s", name)) test_name = name;
+    note($sformatf("test %s, clk period %0.3f ns, desp_clk period %0.3f ns",
+                   test_name, clk_period, desp_period));
+    case (test_name)
+      "acquisition": test_acquisition();
+      "tracking": test_tracking();
+      "idle": test_idle();
+      "config": test_config();
+      "modes": test_modes();
+      "bist": test_bist();
+      "backpressure": test_backpressure();
+      "stream": test_stream();
+      "resets": test_resets();
+      "link_reset": test_link_reset();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    repeat (100) @(posedge clk);
+    if (answers_pending != 0) fail($sformatf("%0d reads never answered", answers_pending));
+    if (report_position != 0) fail("a report was left unfinished");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    forever begin
+      #(1000.0 * 1ns);
+      if (now_ns() > watchdog_ns) begin
+        $display("BENCH FAIL: watchdog at %0.0f ns in test %s", now_ns(), test_name);
+        $display("  s_axis valid %0b ready %0b, m_axis valid %0b ready %0b, case %s word %0d, %0d egress beats in the case",
+                 s_axis_tvalid, s_axis_tready, m_axis_tvalid, m_axis_tready, case_name, stim_index,
+                 case_received);
+        $finish;
+      end
+    end
+  end
+
+endmodule
