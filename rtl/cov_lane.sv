@@ -190,7 +190,7 @@ module cov_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reading) stage1_tag <= entry_tag;
     if (stage1_valid) stage2_tag <= stage1_tag;
     if (stage2_valid) stage3_tag <= stage2_tag;
@@ -250,7 +250,9 @@ module cov_lane #(
 
   assign diagonal_max = peak;
 
-  // Grant a gather read when port A is free in the next cycle
+  // Grant a gather read when port A is free in the next cycle. The granted
+  // request is registered before it reaches the wrapper so that the clock
+  // gate enable comes from registers, which makes the latency four cycles.
   assign port_busy_next = (slot_start && !slot_first) || (reading && !entry_first && !final_entry);
   assign gather_grant = gather_request && !port_busy_next && !bist_active;
 

@@ -39,9 +39,9 @@ module covariance #(
   localparam int ENTRIES = modbury_pkg::ENTRIES;
   localparam int SLOTS = modbury_pkg::SNAPSHOTS_PER_BLOCK;
 
-  // Slot lengths. Lanes hold ENTRIES / LANES entries on average, so a slot
-  // is BASE_CYCLES long and one slot in LANES gets REMAINDER extra cycles
-  // spread by a fractional count, which keeps the average at ENTRIES / LANES + 4.
+  // Slot length. A fractional count lengthens REMAINDER slots in every LANES
+  // by one cycle, so the average stays at ENTRIES / LANES + 4 (49, 49 and 50
+  // cycles with three lanes).
   localparam int LONGEST = (ENTRIES + LANES - 1) / LANES;
   localparam int BASE_CYCLES = ENTRIES / LANES + 4;
   localparam int REMAINDER = ENTRIES % LANES;
@@ -121,7 +121,8 @@ module covariance #(
     end
   end
 
-  // Hold the snapshot for the slot
+  // Copy the snapshot at the take, since the ingress refills its hold buffer
+  // in the next cycle
   always_ff @(posedge clk) begin
     if (start) snapshot <= snapshot_data;
   end

@@ -98,7 +98,7 @@ module covariance_tb;
   int window_start;
   int window_end;
   int window_length;
-  int window_first;
+  logic window_first;
   int window_grants [LANES];
   int windows_checked;
 
