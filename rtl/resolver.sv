@@ -199,6 +199,7 @@ module resolver
   logic         group_final;
   logic [3:0]   tag_valid;
   logic [3:0]   tag_word [4];
+  logic [3:0]   tag_lanes;
   logic         late_read;
   logic [1:0]   late_read_memory;
   logic [7:0]   late_read_bin;
@@ -240,7 +241,8 @@ module resolver
   logic [30:0]  best_fast;
   logic [31:0]  best_slow;
   logic         take_slow;
-  logic         best_not_below;
+  logic [30:0]  fast_new;
+  logic         fast_greater;
   logic [30:0]  power;
 
   // Multiplier
@@ -291,6 +293,7 @@ module resolver
   logic         sum_request;
 
   // Lock detector
+  logic [31:0]  lock_threshold;
   logic         lock_not_below;
   logic         lock_compare;
 
@@ -519,10 +522,18 @@ module resolver
     end
   end
 
+  // Mark reads for the lanes at issue, so that the lane controls come
+  // straight from registers
   always_ff @(posedge gated_clk) begin
-    if (issue_read) tag_word[0] <= word;
+    if (issue_read) begin
+      tag_word[0] <= word;
+      tag_lanes[0] <= to_lanes;
+    end
     for (int s = 1; s < 4; s++) begin
-      if (tag_valid[s-1]) tag_word[s] <= tag_word[s-1];
+      if (tag_valid[s-1]) begin
+        tag_word[s] <= tag_word[s-1];
+        tag_lanes[s] <= tag_lanes[s-1];
+      end
     end
   end
 
@@ -604,7 +615,7 @@ module resolver
     logic [15:0] element;
     logic [31:0] weight_word;
 
-    assign arrival = tag_valid[2 + j] && to_lanes;
+    assign arrival = tag_valid[2 + j] && tag_lanes[2 + j];
     assign arrival_word = tag_word[2 + j];
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -686,21 +697,16 @@ module resolver
 
   assign power = (accumulator[32:31] != 2'b00) ? 31'h7FFF_FFFF : accumulator[30:0];
 
-  // Compare the new fast average with the best so far
-  /* verilator lint_off PINCONNECTEMPTY */
-  resolver_adder #(.WIDTH(31)) u_peak_compare (
-    .a         (best_fast),
-    .b         (~smooth_result[30:0]),
-    .carry_in  (1'b1),
-    .sum       (),
-    .carry_out (best_not_below)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+  // Compare the new fast average with the best so far, in two halves so
+  // that no carry chain spans the whole word
+  assign fast_new = smooth_result[30:0];
+  assign fast_greater = (fast_new[30:16] > best_fast[30:16])
+                      || (fast_new[30:16] == best_fast[30:16] && fast_new[15:0] > best_fast[15:0]);
 
   always_ff @(posedge gated_clk) begin
     for (int j = 0; j < MACS; j++) begin
       if (backend_active && backend_step == 5'(6 * j + 9)) begin
-        if ((group_first && j == 0) || !best_not_below) begin
+        if ((group_first && j == 0) || fast_greater) begin
           best_bin <= group_base + 8'(j);
           best_fast <= smooth_result[30:0];
           take_slow <= 1'b1;
@@ -1116,15 +1122,11 @@ module resolver
   end
 
   // Compare the slow average at the direct peak with the active threshold
-  /* verilator lint_off PINCONNECTEMPTY */
-  resolver_adder #(.WIDTH(32)) u_lock_compare (
-    .a         (psd),
-    .b         (~(locked ? lock_off_threshold : lock_on_threshold)),
-    .carry_in  (1'b1),
-    .sum       (),
-    .carry_out (lock_not_below)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+  always_comb begin
+    lock_threshold = locked ? lock_off_threshold : lock_on_threshold;
+    lock_not_below = (psd[31:16] > lock_threshold[31:16])
+                   || (psd[31:16] == lock_threshold[31:16] && psd[15:0] >= lock_threshold[15:0]);
+  end
 
   always_ff @(posedge gated_clk) begin
     if (state == SOLVE) lock_compare <= locked ? !lock_not_below : lock_not_below;

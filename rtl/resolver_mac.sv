@@ -24,6 +24,10 @@ module resolver_mac (
   localparam int WIDTH = 29;
   localparam int ROWS = 11;
 
+  // Each row carries its sign bit inverted and no sign extension; the
+  // -2^(16+2k) this leaves on row k of both products is added back here
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'(-(2 ** 17 + 2 ** 19 + 2 ** 21 + 2 ** 23));
+
   logic [WIDTH-1:0] sum_re [2];
   logic [WIDTH-1:0] carry_re [2];
   logic [WIDTH-1:0] sum_im [2];
@@ -63,14 +67,14 @@ module resolver_mac (
     logic [WIDTH-1:0] row;
     bits = {a, 1'b0};
     multiple = booth_multiple(bits[2*k +: 3], w, flip);
-    row = WIDTH'({{(WIDTH-17){multiple[16]}}, multiple}) << (2 * k);
+    row = WIDTH'({~multiple[16], multiple[15:0]}) << (2 * k);
     if (k > 0) row[2*k-2] = bits[2*k] ^ flip;
     return row;
   endfunction
 
   function automatic logic [WIDTH-1:0] correction_row(input logic first_negative,
                                                       input logic second_negative);
-    return WIDTH'({first_negative & second_negative, first_negative ^ second_negative}) << 6;
+    return SIGN_CONSTANT | (WIDTH'({first_negative & second_negative, first_negative ^ second_negative}) << 6);
   endfunction
 
   // Build the rows of both parts

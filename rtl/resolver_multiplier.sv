@@ -23,6 +23,11 @@ module resolver_multiplier (
   localparam int PRODUCT = 36;
   localparam int ROWS = 10;
 
+  // Rows carry their sign bit inverted and no sign extension. The sum of the
+  // -2^(18+2k) this leaves on rows 0 to 8 is added as a constant on the last
+  // row: -(2^18 + 2^20 + ... + 2^34) modulo 2^36.
+  localparam logic [PRODUCT-1:0] SIGN_CONSTANT = 36'hA_AAAC_0000;
+
   logic [17:0]        a_operand;
   logic [17:0]        b_operand;
   logic [2:0]         valid_stage;
@@ -87,10 +92,10 @@ module resolver_multiplier (
       two = (bits[2*k+2] & ~bits[2*k+1] & ~bits[2*k]) | (~bits[2*k+2] & bits[2*k+1] & bits[2*k]);
       multiple = one ? {a_operand[17], a_operand} : (two ? {a_operand, 1'b0} : 19'd0);
       if (bits[2*k+2]) multiple = ~multiple;
-      rows[k] = PRODUCT'({{(PRODUCT-19){multiple[18]}}, multiple}) << (2 * k);
+      rows[k] = PRODUCT'({~multiple[18], multiple[17:0]}) << (2 * k);
       if (k > 0) rows[k][2*k-2] = bits[2*k];
     end
-    rows[9] = PRODUCT'(bits[18]) << 16;
+    rows[9] = SIGN_CONSTANT | (PRODUCT'(bits[18]) << 16);
   end
 
   resolver_csa #(.COUNT(ROWS), .WIDTH(PRODUCT)) u_csa (
