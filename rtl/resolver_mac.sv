@@ -28,6 +28,15 @@ module resolver_mac (
   // -2^(16+2k) this leaves on row k of both products is added back here
   localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'(-(2 ** 17 + 2 ** 19 + 2 ** 21 + 2 ** 23));
 
+  logic             valid;
+  logic             column;
+  logic             first;
+  logic             last;
+  logic [7:0]       element_re;
+  logic [7:0]       element_im;
+  logic [15:0]      basis_re;
+  logic [15:0]      basis_im;
+
   logic [WIDTH-1:0] sum_re [2];
   logic [WIDTH-1:0] carry_re [2];
   logic [WIDTH-1:0] sum_im [2];
@@ -77,20 +86,41 @@ module resolver_mac (
     return SIGN_CONSTANT | (WIDTH'({first_negative & second_negative, first_negative ^ second_negative}) << 6);
   endfunction
 
+  // Register the operands
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= 1'b0;
+    end else begin
+      valid <= op_valid & ~flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_valid) begin
+      column <= op_column;
+      first <= op_first;
+      last <= op_last;
+      element_re <= a_re;
+      element_im <= a_im;
+      basis_re <= w_re;
+      basis_im <= w_im;
+    end
+  end
+
   // Build the rows of both parts
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      rows_re[k] = product_row(a_re, w_re, 1'b0, k);
-      rows_re[4 + k] = product_row(a_im, w_im, 1'b0, k);
-      rows_im[k] = product_row(a_re, w_im, 1'b0, k);
-      rows_im[4 + k] = product_row(a_im, w_re, 1'b1, k);
+      rows_re[k] = product_row(element_re, basis_re, 1'b0, k);
+      rows_re[4 + k] = product_row(element_im, basis_im, 1'b0, k);
+      rows_im[k] = product_row(element_re, basis_im, 1'b0, k);
+      rows_im[4 + k] = product_row(element_im, basis_re, 1'b1, k);
     end
-    rows_re[8] = correction_row(a_re[7], a_im[7]);
-    rows_im[8] = correction_row(a_re[7], ~a_im[7]);
-    rows_re[9] = op_first ? '0 : sum_re[op_column];
-    rows_re[10] = op_first ? '0 : carry_re[op_column];
-    rows_im[9] = op_first ? '0 : sum_im[op_column];
-    rows_im[10] = op_first ? '0 : carry_im[op_column];
+    rows_re[8] = correction_row(element_re[7], element_im[7]);
+    rows_im[8] = correction_row(element_re[7], ~element_im[7]);
+    rows_re[9] = first ? '0 : sum_re[column];
+    rows_re[10] = first ? '0 : carry_re[column];
+    rows_im[9] = first ? '0 : sum_im[column];
+    rows_im[10] = first ? '0 : carry_im[column];
   end
 
   resolver_csa #(.COUNT(ROWS), .WIDTH(WIDTH)) u_csa_re (
@@ -107,11 +137,11 @@ module resolver_mac (
 
   // Accumulate in carry-save form, one column per operation
   always_ff @(posedge clk) begin
-    if (op_valid) begin
-      sum_re[op_column] <= next_sum_re;
-      carry_re[op_column] <= next_carry_re;
-      sum_im[op_column] <= next_sum_im;
-      carry_im[op_column] <= next_carry_im;
+    if (valid) begin
+      sum_re[column] <= next_sum_re;
+      carry_re[column] <= next_carry_re;
+      sum_im[column] <= next_sum_im;
+      carry_im[column] <= next_carry_im;
     end
   end
 
@@ -123,8 +153,8 @@ module resolver_mac (
     end else if (flush) begin
       final_valid <= 1'b0;
     end else begin
-      final_valid <= op_valid & op_last;
-      if (op_valid & op_last) final_column <= op_column;
+      final_valid <= valid & last;
+      if (valid & last) final_column <= column;
     end
   end
 
