@@ -609,7 +609,7 @@ module resolver
     logic [3:0]  arrival_word;
     logic        second;
     logic [3:0]  second_word;
-    logic [63:0] element_hold;
+    logic [63:16] element_hold;
     logic        op_valid;
     logic [3:0]  op_word;
     logic [15:0] element;
@@ -628,15 +628,19 @@ module resolver
 
     always_ff @(posedge gated_clk) begin
       if (arrival) second_word <= arrival_word;
-      if (arrival && arrival_word[1:0] == 2'd0) element_hold <= steer_word;
+      if (arrival && arrival_word[1:0] == 2'd0) element_hold <= steer_word[63:16];
     end
 
     assign op_valid = arrival | second;
     assign op_word = arrival ? arrival_word : second_word;
 
     always_comb begin
-      if (arrival && arrival_word[1:0] == 2'd0) element = steer_word[15:0];
-      else element = element_hold[16 * op_word[1:0] +: 16];
+      case (arrival_word[1:0])
+        2'd1: element = element_hold[31:16];
+        2'd2: element = element_hold[47:32];
+        2'd3: element = element_hold[63:48];
+        default: element = steer_word[15:0];
+      endcase
       if (!arrival) weight_word = basis_hold[63:32];
       else if (j == 0) weight_word = basis_data[31:0];
       else weight_word = basis_hold[31:0];

@@ -9,6 +9,7 @@ module resolver_mac (
   input  logic        op_column,
   input  logic        op_first,
   input  logic        op_last,
+  // a is taken on column 0 and reused on column 1
   input  logic [7:0]  a_re,
   input  logic [7:0]  a_im,
   input  logic [15:0] w_re,
@@ -100,10 +101,13 @@ module resolver_mac (
       column <= op_column;
       first <= op_first;
       last <= op_last;
-      element_re <= a_re;
-      element_im <= a_im;
       basis_re <= w_re;
       basis_im <= w_im;
+    end
+    // Keep the element for the second column
+    if (op_valid && !op_column) begin
+      element_re <= a_re;
+      element_im <= a_im;
     end
   end
 
