@@ -234,7 +234,7 @@ module modbury_sst_tb;
 
   // Present one beat on a falling edge and hold it until a rising edge takes
   // it. The reset check at the rising edge covers a reset that dropped
-  // tready after the falling edge. Returns 0 when the stream was aborted.
+  // tready after the falling edge. taken stays 0 when the stream is aborted.
   task automatic send_beat(input logic tuser, input logic tlast, input logic [95:0] tdata,
                            output bit taken);
     logic ready;
@@ -403,6 +403,8 @@ module modbury_sst_tb;
     flags = head[55:48];
     reports_seen++;
     report_numbers.push_back(head[31:0]);
+    note($sformatf("report %0d: flags 0x%02h, peaks %0d and %0d", head[31:0], flags, head[47:40],
+                   head[39:32]));
     last_report_flags = flags;
     if (flags[0] && flags[1]) tracking_reports++;
     if (head[63:56] != REPORT_MARKER)
@@ -826,8 +828,8 @@ module modbury_sst_tb;
     idle_link(1000);
   endtask
 
-  // acquisition: sustained workload at the full snapshot rate. R1 (reset to
-  // the third report and beyond equal to the model), R10, throughput, bus.
+  // Test acquisition (R1, R6, R10, S1): sustained workload at the full
+  // snapshot rate, reports from reset equal to the model, throughput, bus
   task automatic test_acquisition();
     watchdog_ns = 600.0e3;
     start_up(1'b0);
@@ -843,7 +845,7 @@ module modbury_sst_tb;
     note($sformatf("%0d soft_out cycles checked", soft_checked));
   endtask
 
-  // tracking: lock reached and tracking sweeps, at the full snapshot rate
+  // Test tracking (R10): lock reached and tracking sweeps at the full rate
   task automatic test_tracking();
     watchdog_ns = 800.0e3;
     start_up(1'b0);
@@ -858,7 +860,7 @@ module modbury_sst_tb;
     check_drops(16'd0, 16'd0, 16'd0, 16'd0);
   endtask
 
-  // idle: running, no snapshots, quiet bus
+  // Test idle: running, no snapshots, quiet bus
   task automatic test_idle();
     longint egress_mark;
     watchdog_ns = 200.0e3;
@@ -873,7 +875,7 @@ module modbury_sst_tb;
     check_drops(16'd0, 16'd0, 16'd0, 16'd0);
   endtask
 
-  // config: R5 and the register map
+  // Test config (R5): first-cycle and after-idle writes, the register map
   task automatic test_config();
     logic [63:0] value;
     watchdog_ns = 300.0e3;
@@ -986,9 +988,8 @@ module modbury_sst_tb;
     check_register("CONTROL after reset", REG_CONTROL, 64'h0);
   endtask
 
-  // modes: parameters other than the reset values, changes at block
-  // boundaries, stop and restart. R7: a steering write while running is
-  // refused and counted, the stream keeps flowing and later reports match.
+  // Test modes (R7): parameters changed at block boundaries, lock and loss
+  // of lock, stop and restart, a refused steering write while running
   task automatic test_modes();
     watchdog_ns = 1.0e6;
     start_up(1'b0);
@@ -997,9 +998,8 @@ module modbury_sst_tb;
     check_drops(16'd1, 16'd0, 16'd0, 16'd0);
   endtask
 
-  // bist: R3 (BIST passes on every memory), R2 (BIST, steering reload, run,
-  // reports equal to the model; a steering write during BIST is refused and
-  // counted), BIST start while running refused
+  // Test bist (R2, R3, R13): BIST on every memory, refused packets during
+  // BIST, reload and run equal to the model, BIST start while running
   task automatic test_bist();
     logic [63:0] value;
     real started;
@@ -1041,14 +1041,22 @@ module modbury_sst_tb;
     // A second BIST after the block has run
     write_register(REG_CONTROL, 64'h0);
     put_beat(1'b1, 1'b0, config_data(OP_BIST, 24'h0, 64'h0));
+    read_register(REG_STATUS, value);
+    if (value[BIST_BUSY] !== 1'b1) begin
+      fail($sformatf("STATUS.bist_busy clear in the read after a BIST start, STATUS 0x%0h",
+                     value));
+      repeat (20) @(posedge clk);
+      read_register(REG_STATUS, value);
+      note($sformatf("STATUS 0x%0h a little later", value));
+    end
     read_register(REG_BIST, value);
     if (value[16] !== 1'b0) fail("a new BIST run did not clear the result");
     wait_status(BIST_BUSY, 1'b0, 20000, "second BIST end");
     check_register("second BIST result", REG_BIST, BIST_PASSED);
   endtask
 
-  // backpressure: random sink stalls with reports and reads compared, reads
-  // answered in order once tready returns, reports dropped and counted
+  // Test backpressure (S6): random sink stalls, held reads answered in order,
+  // reports dropped and counted
   task automatic test_backpressure();
     logic [63:0] expected [12];
     logic [63:0] value;
@@ -1099,8 +1107,10 @@ module modbury_sst_tb;
     write_register(REG_DROPS, 64'h0);
     first_report = report_numbers.size();
     sink_hold = 1'b1;
+    note("sink held");
     repeat (3 * SNAPSHOTS_PER_BLOCK) send_random_snapshot();
     sink_hold = 1'b0;
+    note("sink released");
     repeat (SNAPSHOTS_PER_BLOCK + 16) send_random_snapshot();
     repeat (8000) @(posedge clk);
     skipped = 0;
@@ -1116,8 +1126,7 @@ module modbury_sst_tb;
     if (report_numbers.size() - first_report < 2) fail("too few reports after the held sink");
   endtask
 
-  // stream: snapshot beats while stopped never stall and are discarded,
-  // misaligned groups realign at tlast and are counted, reports match
+  // Test stream (S2, S3): snapshots while stopped, misaligned groups
   task automatic test_stream();
     logic [63:0] value;
     watchdog_ns = 600.0e3;
@@ -1150,19 +1159,39 @@ module modbury_sst_tb;
     check_drops(16'd0, 16'd0, 16'd0, 16'(case_misaligned));
   endtask
 
-  // resets (R4, R1): the core reset alone and both resets together, from a
-  // random start, in mid-traffic, at the minimum length, at every phase
-  // across a transfer, each followed by a first-cycle access
+  // Snapshot beats from the last tlast up to and including this word
+  function automatic int beat_position(input int index);
+    int position;
+    position = 0;
+    for (int i = index; i >= 0; i--) begin
+      if (stim[i][111:104] != 8'h00 || stim[i][97]) continue;
+      if (stim[i][96] && i != index) break;
+      position++;
+    end
+    return position;
+  endfunction
+
+  // Core reset in mid-traffic: it hits report 0 on the egress and a snapshot
+  // after its second beat. The despreader then carries on with beat 2, and
+  // the block must realign at tlast.
   task automatic core_reset_midstream(input bit both);
-    bit loaded;
-    loaded = load_case("restart");
-    if (!loaded) return;
+    int resume;
+    if (!load_case("restart")) return;
     sink_percent = 20;
+    resume = -1;
     fork
       play_case();
       begin
-        // Hit the middle of report 1 on the egress
-        wait (case_received >= REPORT_BEATS + 5 || case_done);
+        wait (case_received >= 5 || case_done);
+        while (!case_done && beat_position(stim_index) != 2) begin
+          longint mark;
+          mark = beats_accepted;
+          wait (beats_accepted > mark || case_done);
+        end
+        if (case_done) fail("the case ended before the core reset");
+        resume = stim_index + 1;
+        note($sformatf("core reset at stimulus word %0d, egress beat %0d", stim_index,
+                       case_received));
         reset_with_access(1'b1, both, 0.0, 2, 1.7, 2, REG_FLOOR, 64'd21, 1'b1);
       end
     join
@@ -1173,6 +1202,15 @@ module modbury_sst_tb;
     check_register("BETA after the reset", REG_BETA, BETA_RESET);
     check_register("CONTROL after the reset", REG_CONTROL, 64'h0);
     write_register(REG_FLOOR, FLOOR_RESET);
+
+    // Rest of the cut snapshot
+    if (resume >= 0) begin
+      for (int i = resume; i < STIM_WORDS && stim[i][111:104] == 8'h00; i++) begin
+        put_beat(stim[i][97], stim[i][96], stim[i][95:0]);
+        if (stim[i][96] && !stim[i][97]) break;
+      end
+    end
+    write_register(REG_DROPS, 64'h0);
   endtask
 
   task automatic core_reset_sweep(input bit both, input int steps);
@@ -1213,6 +1251,9 @@ module modbury_sst_tb;
     check_drops(16'd0, 16'd0, 16'd0, 16'd0);
   endtask
 
+  // Test resets (R1, R4, R5, S3): the core reset alone and both resets, from
+  // a random start, in mid-traffic, at the minimum length and at each phase
+  // across a transfer, each followed by a first-cycle access
   task automatic test_resets();
     watchdog_ns = 1.5e6;
     // Random start at the minimum length, then the first-cycle access
@@ -1250,9 +1291,7 @@ module modbury_sst_tb;
     core_reset_sweep(1'b1, 24);
   endtask
 
-  // link_reset (R4): the despreader reset alone in mid-traffic on a stationary
-  // stream, reports equal to the model; phase sweep across a transfer with a
-  // first-cycle access
+  // Link reset at each phase across a transfer, with a first-cycle access
   task automatic link_reset_sweep(input int steps);
     logic [63:0] beta;
     logic [63:0] value;
@@ -1312,6 +1351,8 @@ module modbury_sst_tb;
     check_drops(16'd0, 16'd0, 16'd0, 16'd0);
   endtask
 
+  // Test link_reset (R4, S4): the despreader reset alone in mid-traffic on a
+  // stationary stream, reports equal to the model, then the phase sweep
   task automatic test_link_reset();
     logic [63:0] value;
     int resets;
@@ -1355,8 +1396,10 @@ module modbury_sst_tb;
   // Test sequencer
   initial begin
     string name;
+    int unsigned seed;
     #(0.01 * 1ns);
     if ($value$plusargs("test=%s", name)) test_name = name;
+    if ($value$plusargs("seed=%d", seed)) random_state ^= {seed, seed};
     note($sformatf("test %s, clk period %0.3f ns, desp_clk period %0.3f ns",
                    test_name, clk_period, desp_period));
     case (test_name)

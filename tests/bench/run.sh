@@ -30,7 +30,7 @@ start=$(date +%s.%N)
 if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
     --x-assign unique --x-initial unique +define+FUNCTIONAL \
     --top-module modbury_sst_tb --Mdir "$build/obj" -o modbury_sst_tb \
-    "${macros[@]}" "$root/tests/bench/cells.v" "${rtl[@]}" "$root/tb/modbury_sst_tb.sv" \
+    "${macros[@]}" "$root/tests/bench/cells.sv" "${rtl[@]}" "$root/tb/modbury_sst_tb.sv" \
     > "$build/build.log" 2>&1; then
   grep -E '^%Error' "$build/build.log" | head -20
   echo "BUILD FAIL"

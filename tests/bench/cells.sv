@@ -2,15 +2,15 @@
 
 // Latch-based clock gate: the enable is captured while CLK is low
 module sg13g2_slgcp_1 (
-  input  wire CLK,
-  input  wire GATE,
-  input  wire SCE,
-  output wire GCLK
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
 );
 
-  reg enable;
+  logic enable;
 
-  always @(CLK or GATE or SCE)
+  always_latch
     if (!CLK) enable = GATE | SCE;
 
   assign GCLK = CLK & enable;
@@ -19,10 +19,10 @@ endmodule
 
 // Two-input multiplexer
 module sg13g2_mux2_2 (
-  input  wire A0,
-  input  wire A1,
-  input  wire S,
-  output wire X
+  input  logic A0,
+  input  logic A1,
+  input  logic S,
+  output logic X
 );
 
   assign X = S ? A1 : A0;
