@@ -62,8 +62,8 @@ Bits of the field Content
 snapshot beats since the last beat that had ``tlast`` = 1, or since the end of
 a link reset. A beat with ``tlast`` = 1 closes a snapshot. The snapshot is
 accepted only if that beat is exactly its fourth beat. Any other group of beats
-closed by ``tlast`` is discarded and counted in ``DROPS.misaligned``, and the
-count starts again with the next beat. This way a stream that was cut in the
+closed by ``tlast`` is discarded and counted in ``DROPS.misaligned``, in every
+state of the block, and the count starts again with the next beat. This way a stream that was cut in the
 middle of a snapshot, for example by a reset of one domain, realigns at its
 next ``tlast``.
 
@@ -155,7 +155,7 @@ Bit   Name             Meaning
 1     ``init``         initialization pass in progress
 2     ``bist_busy``    BIST in progress
 3     ``locked``       lock detector is locked, the resolver tracks
-4     ``det_low``      the last update found det G at or below the floor
+4     ``det_low``      the last published update found det G at or below the floor
 5     ``late``         an update missed its block boundary since ``run`` was set
 6     ``history``      the tracker has a block accumulated after initialization
 7     ``published``    a basis update has been published since ``run`` was set
@@ -222,7 +222,8 @@ beats with ``m_axis_tuser`` = 0 and ``m_axis_tlast`` = 1 on the last beat.
 
 When both are waiting at the end of a packet, the read answer goes first. The
 egress holds one report. A report that is ready while the previous one has not
-fully left is dropped and counted in ``DROPS.report_dropped``.
+fully left is dropped and counted in ``DROPS.report_dropped``. A dropped report
+still takes its report number, so the host sees the gap.
 
 Report
 ~~~~~~
@@ -286,6 +287,8 @@ memories in parallel, with solid backgrounds of all zeros and all ones. A
 two-port memory is tested through port A and then through port B. A run takes
 about 5,200 cycles, during which ``STATUS.bist_busy`` is 1. At the end
 ``BIST.done`` is set, ``BIST.fail`` holds one sticky bit per memory and
-``BIST.pass`` is 1 when no bit is set. A new run clears the result first.
+``BIST.pass`` is 1 when no bit is set. A new run clears the result first: a
+register read that follows the BIST start beat in the stream already sees
+``STATUS.bist_busy`` = 1 and ``BIST`` = 0.
 BIST leaves every memory with unspecified contents, so the steering table must
 be loaded again before ``run``.
