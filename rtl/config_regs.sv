@@ -74,12 +74,14 @@ module config_regs
   logic [15:0] misaligned_count;
   logic [31:0] block_count;
   logic        late;
+  logic        bist_pending;
 
   // Root clock gate
   // Every register below changes only on a beat, a unit event or during
   // initialization, so the gate is open only then.
   wire clock_enable = config_valid | misaligned | report_dropped | block_end | late_pulse
-                    | (state == INIT) | init_start | steering_write | bist_start | answer_valid;
+                    | (state == INIT) | init_start | steering_write | bist_start | bist_pending
+                    | answer_valid;
 
   clock_gate u_cg (
     .clk         (clk),
@@ -90,7 +92,8 @@ module config_regs
 
   // Decode the beat
   wire stopped   = state == STOPPED;
-  wire bist_idle = !bist_start && !bist_busy;
+  wire bist_running = bist_pending || bist_busy;
+  wire bist_idle    = !bist_running;
 
   wire is_write    = config_opcode == OP_WRITE;
   wire is_read     = config_opcode == OP_READ;
@@ -132,9 +135,9 @@ module config_regs
     case (config_address)
       REG_ID:       read_value = ID_VALUE;
       REG_CONTROL:  read_value[0] = !stopped;
-      REG_STATUS:   read_value[7:0] = {published, history, late, det_low, locked, bist_busy,
+      REG_STATUS:   read_value[7:0] = {published, history, late, det_low, locked, bist_running,
                                        state == INIT, state == RUNNING};
-      REG_BIST:     begin
+      REG_BIST:     if (!bist_running) begin
                       read_value[2*LANES+7:0] = bist_fail;
                       read_value[16] = bist_done;
                       read_value[17] = bist_done && bist_fail == '0;
@@ -274,6 +277,20 @@ module config_regs
     end else begin
       steering_write <= steering_accepted;
       bist_start     <= bist_accepted;
+    end
+  end
+
+  // Count the run as started from the start beat on
+  // A read right behind the start beat must already see bist_busy, but
+  // u_mbist reports busy a cycle later. BIST reads 0 for the whole run,
+  // because the wrappers clear their old fail flags only a few cycles into it.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_pending <= 1'b0;
+    end else if (bist_accepted) begin
+      bist_pending <= 1'b1;
+    end else if (bist_busy) begin
+      bist_pending <= 1'b0;
     end
   end
 

@@ -300,6 +300,35 @@ module config_tb;
     step();
     check("back-to-back BIST starts", bist_starts, 2);
     expect_read(REG_DROPS, drops(0, 0, 1, 0), "DROPS back-to-back BIST");
+    bist_busy = 1'b1;
+    step(2);
+    bist_busy = 1'b0;
+    expect_read(REG_STATUS, 64'h0, "STATUS after the run");
+
+    // The sequencer here reports busy only after the reads, and the old fail
+    // flags stay up until it clears them
+    $display("config_tb: reads right behind a BIST start");
+    write(REG_DROPS, 64'd0);
+    bist_done = 1'b1;
+    bist_fail = 12'h005;
+    expect_read(REG_BIST, 64'h10005, "BIST old result");
+    send(OP_BIST, 24'h0, 64'd0);
+    expect_read(REG_STATUS, 64'h4, "STATUS right after the start");
+    expect_read(REG_BIST, 64'h0, "BIST right after the start");
+    write(REG_CONTROL, 64'd1);
+    check("no run before the sequencer is busy", init_starts, 2);
+    check("third BIST start", bist_starts, 3);
+    bist_busy = 1'b1;
+    bist_done = 1'b0;
+    step();
+    expect_read(REG_BIST, 64'h0, "BIST with old fail flags during the run");
+    bist_fail = '0;
+    step(5);
+    bist_busy = 1'b0;
+    bist_done = 1'b1;
+    expect_read(REG_STATUS, 64'h0, "STATUS after the third run");
+    expect_read(REG_BIST, 64'h30000, "BIST after the third run");
+    expect_read(REG_DROPS, drops(0, 0, 1, 0), "DROPS after the run refused during BIST");
 
     $display("config_tb: read stalls");
     drain_always = 1'b0;
