@@ -1103,16 +1103,21 @@ module modbury_sst_tb;
     end
 
     // Hold the sink over two report times while snapshots flow, then let a
-    // further report through
+    // further report through. An acquisition sweep takes nearly a whole block,
+    // so a report is ready up to one block time after its block ends. The
+    // hold therefore lasts one block time beyond the last snapshot.
     write_register(REG_DROPS, 64'h0);
     first_report = report_numbers.size();
     sink_hold = 1'b1;
     note("sink held");
     repeat (3 * SNAPSHOTS_PER_BLOCK) send_random_snapshot();
+    repeat (SNAPSHOTS_PER_BLOCK * SLOT_CYCLES) @(posedge clk);
     sink_hold = 1'b0;
     note("sink released");
     repeat (SNAPSHOTS_PER_BLOCK + 16) send_random_snapshot();
     repeat (8000) @(posedge clk);
+
+    // A dropped report keeps its number, so the numbers skip exactly the drops
     skipped = 0;
     for (int k = first_report; k < report_numbers.size(); k++) begin
       if (report_numbers[k] <= report_numbers[k - 1])
@@ -1123,6 +1128,9 @@ module modbury_sst_tb;
     note($sformatf("%0d reports after the held sink, %0d counted as dropped, numbers skip %0d",
                    report_numbers.size() - first_report, value[31:16], skipped));
     if (value[31:16] == 16'd0) fail("no report counted as dropped");
+    if (skipped != int'(value[31:16]))
+      fail($sformatf("report numbers skip %0d, but %0d reports were dropped", skipped,
+                     value[31:16]));
     if (report_numbers.size() - first_report < 2) fail("too few reports after the held sink");
   endtask
 

@@ -280,6 +280,53 @@ module egress_tb;
       drain();
     end
 
+    $display("egress_tb: a held report blocks every later one");
+    begin
+      automatic int dropped_before = reports_dropped;
+      ready_percent = 0;
+      step(2);
+      send_report();
+      step(600);
+      send_report();
+      step(600);
+      send_report();
+      step(2);
+      if (reports_dropped - dropped_before != 2) begin
+        $display("  FAIL %0d drops behind a long hold, expected 2", reports_dropped - dropped_before);
+        errors++;
+      end
+      drain();
+    end
+
+    // Let exactly `taken` beats through, so that the last beat is either
+    // still waiting (8) or already in the skid buffer (9) when the next
+    // report comes
+    $display("egress_tb: a report has left once its last beat is in the skid buffer");
+    for (int taken = 8; taken <= 9; taken++) begin
+      automatic int dropped_before = reports_dropped;
+      automatic int transfers_before;
+      ready_percent = 0;
+      step(2);
+      send_report();
+      step(3);
+      transfers_before = transfers;
+      ready_percent = 100;
+      step(taken);
+      ready_percent = 0;
+      step(3);
+      send_report();
+      step(2);
+      if (transfers - transfers_before != taken) begin
+        $display("  FAIL %0d beats taken, expected %0d", transfers - transfers_before, taken);
+        errors++;
+      end
+      if (reports_dropped - dropped_before != (taken == 9 ? 0 : 1)) begin
+        $display("  FAIL %0d drops with %0d beats taken", reports_dropped - dropped_before, taken);
+        errors++;
+      end
+      drain();
+    end
+
     $display("egress_tb: random traffic and ready");
     for (int round = 0; round < 6; round++) begin
       automatic int round_percent = (round == 0) ? 10 : 20 * round;
