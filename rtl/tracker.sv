@@ -233,6 +233,8 @@ module tracker #(
 
   typedef struct packed {
     logic       valid;
+    logic       two_pass;
+    logic       pass;
     addend_t    addend;
     logic       accumulate;
     logic [2:0] target;
@@ -494,7 +496,9 @@ module tracker #(
   logic [4:0]    finished_rows;
   logic          release_set;
 
+  control_t      control_operand;
   control_t      control_tree;
+  control_t      control_result;
 
   assign set_full[0] = set_active[0] & set_count[0] == 5'd16;
   assign set_full[1] = set_active[1] & set_count[1] == 5'd16;
@@ -520,7 +524,7 @@ module tracker #(
       end
 
       // Count the reads whose products have landed
-      if (control_tree.valid && control_tree.count) begin
+      if (control_tree.valid && control_tree.count && control_tree.pass) begin
         set_count[control_tree.target[1]] <= set_count[control_tree.target[1]] + 5'd1;
       end
 
@@ -663,15 +667,18 @@ module tracker #(
   // Reads of the published memory on own cycles
 
   issue_t               issue_next;
-  issue_t               issue_stage [3];
-  issue_t               second_op;
+  issue_t               issue_stage [5];
   logic [LANE_BITS-1:0] lane_turn;
   logic                 own_read;
   logic [5:0]           own_address;
   logic [4:0]           copy_count;
+  logic [1:0]           issue_hold;
+  logic                 issue_open;
   logic                 finish_issue;
 
-  assign finish_issue = own_cycle & finish_state == FINISH_READ;
+  // A read is followed by up to four MAC cycles: hold off the next one
+  assign issue_open = own_cycle & issue_hold == 2'd0;
+  assign finish_issue = issue_open & finish_state == FINISH_READ;
 
   always_comb begin
     issue_next = '0;
@@ -693,11 +700,11 @@ module tracker #(
           own_address = 6'd17 + {1'b0, finish_row, 1'b0};
         end
       endcase
-    end else if (own_cycle && stage == STAGE_COPY && copy_count < 5'd16) begin
+    end else if (issue_open && stage == STAGE_COPY && copy_count < 5'd16) begin
       issue_next.kind = ISSUE_COPY;
       issue_next.row = copy_count[3:0];
       own_address = {2'b00, copy_count[3:0]};
-    end else if (own_cycle && gathering) begin
+    end else if (issue_open && gathering) begin
       // Serve the lanes in turn
       for (int offset = LANES; offset >= 1; offset--) begin
         int lane;
@@ -721,30 +728,28 @@ module tracker #(
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_stage[0] <= '0;
-      issue_stage[1] <= '0;
-      issue_stage[2] <= '0;
-      second_op <= '0;
+      for (int index = 0; index < 5; index++) issue_stage[index] <= '0;
       lane_turn <= '0;
       copy_count <= '0;
+      issue_hold <= '0;
     end else if (abort) begin
-      issue_stage[0] <= '0;
-      issue_stage[1] <= '0;
-      issue_stage[2] <= '0;
-      second_op <= '0;
+      for (int index = 0; index < 5; index++) issue_stage[index] <= '0;
       lane_turn <= '0;
       copy_count <= '0;
+      issue_hold <= '0;
     end else begin
       issue_stage[0] <= issue_next;
-      issue_stage[1] <= issue_stage[0];
-      issue_stage[2] <= issue_stage[1];
-      second_op <= issue_stage[2].kind == ISSUE_COPY ? '0 : issue_stage[2];
+      for (int index = 1; index < 5; index++) issue_stage[index] <= issue_stage[index-1];
       if (issue_next.kind == ISSUE_GATHER) lane_turn <= issue_next.lane;
       if (issue_next.kind == ISSUE_COPY) copy_count <= copy_count + 5'd1;
+      case (issue_next.kind)
+        ISSUE_GATHER, ISSUE_BASIS_ROW: issue_hold <= 2'd3;
+        ISSUE_FIRST_SUM, ISSUE_SECOND_SUM: issue_hold <= 2'd1;
+        ISSUE_NONE: if (issue_hold != 2'd0) issue_hold <= issue_hold - 2'd1;
+        default: issue_hold <= '0;
+      endcase
     end
   end
-
-  wire unused_second_lane = ^second_op.lane;
 
   always_comb begin
     lane_pop = '0;
@@ -794,7 +799,7 @@ module tracker #(
           finish_state <= FINISH_READ;
         end
         FINISH_READ: begin
-          if (own_cycle) begin
+          if (finish_issue) begin
             finish_reads <= finish_reads + 2'd1;
             if (finish_reads == 2'd2) begin
               finish_wait <= 3'd4;
@@ -842,10 +847,8 @@ module tracker #(
   logic [6:0]  magnitude_length;
   logic        floor_below;
 
-  assign magnitude_all = magnitude_bits(g11_next) | magnitude_bits(g22_next)
-                         | magnitude_bits(g12_re_next) | magnitude_bits(g12_im_next);
   assign magnitude_length = bit_length(64'(magnitude_all));
-  assign reduce_complete = reduce_step == 5'd15;
+  assign reduce_complete = reduce_step == 5'd19;
   assign reciprocal_start = stage == STAGE_REDUCE & reduce_complete & !det_low_next;
 
   always_ff @(posedge gated_clk) begin
@@ -856,19 +859,23 @@ module tracker #(
     end
     if (stage == STAGE_REDUCE) begin
       case (reduce_step)
-        5'd5: reduce_shift <= magnitude_length > 7'd15 ? 5'(magnitude_length - 7'd15) : 5'd0;
-        5'd6: begin
+        5'd7: begin
+          magnitude_all <= magnitude_bits(g11_next) | magnitude_bits(g22_next)
+                           | magnitude_bits(g12_re_next) | magnitude_bits(g12_im_next);
+        end
+        5'd8: reduce_shift <= magnitude_length > 7'd15 ? 5'(magnitude_length - 7'd15) : 5'd0;
+        5'd9: begin
           h11_next <= 16'($signed(g11_next) >>> reduce_shift);
           h22_next <= 16'($signed(g22_next) >>> reduce_shift);
           h12_re_next <= 16'($signed(g12_re_next) >>> reduce_shift);
           h12_im_next <= 16'($signed(g12_im_next) >>> reduce_shift);
         end
-        5'd13: begin
+        5'd17: begin
           floor_value <= 32'($signed(product_value) >>> update_floor);
           determinant_length <= bit_length(64'(determinant[31:0]));
           determinant_positive <= !determinant[32] & (|determinant[31:0]);
         end
-        5'd14: begin
+        5'd18: begin
           det_low_next <= !determinant_positive | floor_below;
           mantissa <= 16'((determinant[31:0] << (7'd32 - determinant_length)) >> 16);
           basis_shift <= determinant_length + 7'(reduce_shift) - 7'd1;
@@ -888,14 +895,17 @@ module tracker #(
   );
 
   // ---------------------------------------------------------------------------
-  // New basis: seven cycles a row, the W products one period late
+  // New basis: fourteen cycles a row, the W products of a row in the next
+  // period from scaled sums registered a cycle ahead
 
-  logic [2:0]  basis_phase;
+  logic [3:0]  basis_phase;
   logic [4:0]  basis_row;
   logic        basis_running;
+  logic        basis_reads;
   logic [63:0] sum_hold;
 
-  assign basis_running = stage == STAGE_BASIS & !(basis_row == 5'd16 & basis_phase == 3'd3);
+  assign basis_running = stage == STAGE_BASIS & !(basis_row == 5'd16 & basis_phase == 4'd3);
+  assign basis_reads = basis_running & basis_row != 5'd16;
   assign basis_complete = stage == STAGE_BASIS & !basis_running & pipeline_empty;
   assign copy_complete = stage == STAGE_COPY & copy_count == 5'd16 & pipeline_empty;
 
@@ -904,26 +914,24 @@ module tracker #(
       basis_phase <= '0;
       basis_row <= '0;
     end else if (basis_running) begin
-      if (basis_phase == 3'd6) begin
+      if (basis_phase == 4'd13) begin
         basis_phase <= '0;
         basis_row <= basis_row + 5'd1;
       end else begin
-        basis_phase <= basis_phase + 3'd1;
+        basis_phase <= basis_phase + 4'd1;
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // MAC operands
+  // MAC operands. A complex product takes two cycles, real part first: the
+  // operands stay and the second pass follows by itself.
 
   logic [31:0] operand_a_re;
   logic [31:0] operand_a_im;
   logic [16:0] operand_b_re;
   logic [16:0] operand_b_im;
   logic [3:0]  operand_signs;
-  control_t    control_operand;
-  control_t    control_result;
-
   logic        load;
   logic        load_a;
   logic [31:0] next_a_re;
@@ -941,14 +949,30 @@ module tracker #(
   logic [16:0] beta_operand;
   logic [23:0] scaled_re;
   logic [23:0] scaled_im;
+  logic [31:0] align_source_re;
+  logic [31:0] align_source_im;
+  logic [31:0] aligned_re;
+  logic [31:0] aligned_im;
 
   assign gather_entry = buffer_data[issue_stage[2].lane][pop_pointer[issue_stage[2].lane][POINTER-2:0]];
   assign beta_operand = {1'b0, update_beta};
-  assign scaled_re = saturate24(shifted_re);
-  assign scaled_im = saturate24(shifted_im);
+
+  // Align the stored C of a published read, or G during the reduction
+  always_comb begin
+    if (stage == STAGE_REDUCE) begin
+      align_source_re = reduce_step == 5'd0 ? g11 : g12_re;
+      align_source_im = reduce_step == 5'd0 ? g22 : g12_im;
+    end else begin
+      align_source_re = published_data[31:0];
+      align_source_im = published_data[63:32];
+    end
+  end
+
+  assign aligned_re = align(align_source_re, align_double, align_shift);
+  assign aligned_im = align(align_source_im, align_double, align_shift);
 
   always_comb begin
-    load = 1'b0;
+    load = 1'b1;
     load_a = 1'b1;
     next_a_re = '0;
     next_a_im = '0;
@@ -957,157 +981,131 @@ module tracker #(
     next_signs = SIGNS_PLAIN;
     next_control = '0;
     next_control.valid = 1'b1;
+    next_control.two_pass = 1'b1;
 
-    if (issue_stage[2].kind inside {ISSUE_GATHER, ISSUE_BASIS_ROW, ISSUE_FIRST_SUM, ISSUE_SECOND_SUM}) begin
-      // First product of a published read
-      load = 1'b1;
+    if (issue_stage[2].kind == ISSUE_GATHER) begin
+      // R(i, j) W(j, 1), conjugated below the diagonal
       next_control.row = issue_stage[2].row;
-      case (issue_stage[2].kind)
-        ISSUE_GATHER: begin
-          next_a_re = gather_entry[31:0];
-          next_a_im = gather_entry[63:32];
-          next_b_re = 17'($signed(published_data[15:0]));
-          next_b_im = 17'($signed(published_data[31:16]));
-          next_signs = issue_stage[2].conjugate ? SIGNS_CONJUGATE_A : SIGNS_PLAIN;
-          next_control.addend = ADDEND_ACCUMULATOR;
-          next_control.accumulate = 1'b1;
-          next_control.target = {1'b0, issue_stage[2].set, 1'b0};
-        end
-        ISSUE_BASIS_ROW: begin
-          next_a_re = saturate32(first_tn_re);
-          next_a_im = saturate32(first_tn_im);
-          next_b_re = 17'($signed(published_data[15:0]));
-          next_b_im = 17'($signed(published_data[31:16]));
-          next_signs = SIGNS_CONJUGATE_B;
-          next_control.addend = ADDEND_ACCUMULATOR;
-          next_control.accumulate = 1'b1;
-          next_control.target = 3'd4;
-        end
-        default: begin
-          next_a_re = align(published_data[31:0], align_double, align_shift);
-          next_a_im = align(published_data[63:32], align_double, align_shift);
-          next_b_re = beta_operand;
-          next_control.addend = issue_stage[2].kind == ISSUE_SECOND_SUM ? ADDEND_SECOND_TN : ADDEND_FIRST_TN;
-          next_control.result = RESULT_SUMS;
-          next_control.column = issue_stage[2].kind == ISSUE_SECOND_SUM;
-        end
-      endcase
-    end else if (second_op.kind != ISSUE_NONE) begin
-      // Second product of a published read
-      load = 1'b1;
-      next_control.row = second_op.row;
-      case (second_op.kind)
-        ISSUE_GATHER: begin
-          load_a = 1'b0;
-          next_b_re = 17'($signed(second_weight[15:0]));
-          next_b_im = 17'($signed(second_weight[31:16]));
-          next_signs = second_op.conjugate ? SIGNS_CONJUGATE_A : SIGNS_PLAIN;
-          next_control.addend = ADDEND_ACCUMULATOR;
-          next_control.accumulate = 1'b1;
-          next_control.target = {1'b0, second_op.set, 1'b1};
-          next_control.count = 1'b1;
-        end
-        ISSUE_BASIS_ROW: begin
-          next_a_re = saturate32(second_tn_re);
-          next_a_im = saturate32(second_tn_im);
-          next_b_re = 17'($signed(second_weight[15:0]));
-          next_b_im = 17'($signed(second_weight[31:16]));
-          next_signs = SIGNS_CONJUGATE_B;
-          next_control.addend = ADDEND_ACCUMULATOR;
-          next_control.accumulate = 1'b1;
-          next_control.target = 3'd5;
-        end
-        ISSUE_FIRST_SUM: begin
-          next_a_re = saturate32(second_tn_re);
-          next_a_im = saturate32(second_tn_im);
-          next_b_re = 17'($signed(first_weight[15:0]));
-          next_b_im = 17'($signed(first_weight[31:16]));
-          next_signs = SIGNS_CONJUGATE_B;
-          next_control.addend = ADDEND_ACCUMULATOR;
-          next_control.accumulate = 1'b1;
-          next_control.target = 3'd6;
-        end
-        default: load = 1'b0;
-      endcase
+      next_a_re = gather_entry[31:0];
+      next_a_im = gather_entry[63:32];
+      next_b_re = 17'($signed(published_data[15:0]));
+      next_b_im = 17'($signed(published_data[31:16]));
+      next_signs = issue_stage[2].conjugate ? SIGNS_CONJUGATE_A : SIGNS_PLAIN;
+      next_control.addend = ADDEND_ACCUMULATOR;
+      next_control.accumulate = 1'b1;
+      next_control.target = {1'b0, issue_stage[2].set, 1'b0};
+    end else if (issue_stage[2].kind == ISSUE_BASIS_ROW) begin
+      // A11: Re(conj(W(i, 1)) Tn(i, 1))
+      next_a_re = saturate32(first_tn_re);
+      next_a_im = saturate32(first_tn_im);
+      next_b_re = 17'($signed(published_data[15:0]));
+      next_b_im = 17'($signed(published_data[31:16]));
+      next_signs = SIGNS_CONJUGATE_B;
+      next_control.two_pass = 1'b0;
+      next_control.addend = ADDEND_ACCUMULATOR;
+      next_control.accumulate = 1'b1;
+      next_control.target = 3'd4;
+    end else if (issue_stage[2].kind == ISSUE_FIRST_SUM || issue_stage[2].kind == ISSUE_SECOND_SUM) begin
+      // C'(i, k) = beta C(i, k) + Tn(i, k), the sum scaled by 2^16
+      next_control.row = issue_stage[2].row;
+      next_control.column = issue_stage[2].kind == ISSUE_SECOND_SUM;
+      next_a_re = aligned_re;
+      next_a_im = aligned_im;
+      next_b_re = beta_operand;
+      next_control.addend = issue_stage[2].kind == ISSUE_SECOND_SUM ? ADDEND_SECOND_TN : ADDEND_FIRST_TN;
+      next_control.result = RESULT_SUMS;
+    end else if (issue_stage[3].kind == ISSUE_BASIS_ROW) begin
+      // A22: Re(conj(W(i, 2)) Tn(i, 2))
+      next_a_re = saturate32(second_tn_re);
+      next_a_im = saturate32(second_tn_im);
+      next_b_re = 17'($signed(second_weight[15:0]));
+      next_b_im = 17'($signed(second_weight[31:16]));
+      next_signs = SIGNS_CONJUGATE_B;
+      next_control.two_pass = 1'b0;
+      next_control.addend = ADDEND_ACCUMULATOR;
+      next_control.accumulate = 1'b1;
+      next_control.target = 3'd5;
+    end else if (issue_stage[4].kind == ISSUE_GATHER) begin
+      // R(i, j) W(j, 2) with the entry still in the A operand
+      load_a = 1'b0;
+      next_b_re = 17'($signed(second_weight[15:0]));
+      next_b_im = 17'($signed(second_weight[31:16]));
+      next_signs = issue_stage[4].conjugate ? SIGNS_CONJUGATE_A : SIGNS_PLAIN;
+      next_control.addend = ADDEND_ACCUMULATOR;
+      next_control.accumulate = 1'b1;
+      next_control.target = {1'b0, issue_stage[4].set, 1'b1};
+      next_control.count = 1'b1;
+    end else if (issue_stage[4].kind == ISSUE_BASIS_ROW) begin
+      // A12: conj(W(i, 1)) Tn(i, 2)
+      next_a_re = saturate32(second_tn_re);
+      next_a_im = saturate32(second_tn_im);
+      next_b_re = 17'($signed(first_weight[15:0]));
+      next_b_im = 17'($signed(first_weight[31:16]));
+      next_signs = SIGNS_CONJUGATE_B;
+      next_control.addend = ADDEND_ACCUMULATOR;
+      next_control.accumulate = 1'b1;
+      next_control.target = 3'd6;
     end else if (stage == STAGE_REDUCE) begin
       case (reduce_step)
-        5'd0: begin
-          load = 1'b1;
-          next_a_re = align(g11, align_double, align_shift);
-          next_a_im = align(g22, align_double, align_shift);
+        5'd0, 5'd2: begin
+          // beta (g11 + j g22) and beta g12, with A >>> 14 as the addend
+          next_a_re = aligned_re;
+          next_a_im = aligned_im;
           next_b_re = beta_operand;
-          next_control.addend = ADDEND_GAIN_DIAGONAL;
-          next_control.result = RESULT_GAIN_DIAGONAL;
+          next_control.addend = reduce_step == 5'd0 ? ADDEND_GAIN_DIAGONAL : ADDEND_GAIN_CROSS;
+          next_control.result = reduce_step == 5'd0 ? RESULT_GAIN_DIAGONAL : RESULT_GAIN_CROSS;
         end
-        5'd1: begin
-          load = 1'b1;
-          next_a_re = align(g12_re, align_double, align_shift);
-          next_a_im = align(g12_im, align_double, align_shift);
-          next_b_re = beta_operand;
-          next_control.addend = ADDEND_GAIN_CROSS;
-          next_control.result = RESULT_GAIN_CROSS;
-        end
-        5'd7: begin
-          load = 1'b1;
+        5'd11: begin
           next_a_re = 32'($signed(h11_next));
           next_b_re = 17'($signed(h22_next));
+          next_control.two_pass = 1'b0;
           next_control.result = RESULT_PRODUCT;
         end
-        5'd9: begin
+        5'd13: begin
           // The product h11 h22 is in the result register when this one adds
-          load = 1'b1;
           next_a_re = 32'($signed(h12_re_next));
           next_a_im = 32'($signed(h12_im_next));
           next_b_re = 17'($signed(h12_re_next));
           next_b_im = 17'($signed(h12_im_next));
           next_signs = SIGNS_NEGATIVE_NORM;
+          next_control.two_pass = 1'b0;
           next_control.addend = ADDEND_RESULT;
           next_control.result = RESULT_DETERMINANT;
         end
-        default: ;
+        default: load = 1'b0;
       endcase
-    end else if (stage == STAGE_BASIS) begin
+    end else if (stage == STAGE_BASIS && basis_running) begin
       case (basis_phase)
-        3'd1: begin
-          if (basis_row != 5'd0) begin
-            load = 1'b1;
-            next_a_re = 32'($signed(scaled_re));
-            next_a_im = 32'($signed(scaled_im));
-            next_b_re = {1'b0, reciprocal_result};
-            next_control.result = RESULT_FIRST_COLUMN;
-            next_control.row = 4'(basis_row - 5'd1);
-          end
+        4'd0, 4'd2: begin
+          // W(i - 1, 1) = u1 y, then W(i - 1, 2) = u2 y
+          load = basis_row != 5'd0;
+          next_a_re = 32'($signed(scaled_re));
+          next_a_im = 32'($signed(scaled_im));
+          next_b_re = {1'b0, reciprocal_result};
+          next_control.result = basis_phase == 4'd0 ? RESULT_FIRST_COLUMN : RESULT_SECOND_COLUMN;
+          next_control.row = 4'(basis_row - 5'd1);
         end
-        3'd2: begin
-          if (basis_row != 5'd0) begin
-            load = 1'b1;
-            next_a_re = 32'($signed(scaled_re));
-            next_a_im = 32'($signed(scaled_im));
-            next_b_re = {1'b0, reciprocal_result};
-            next_control.result = RESULT_SECOND_COLUMN;
-            next_control.row = 4'(basis_row - 5'd1);
-          end
+        4'd4: begin
+          // num1 = c1 h22 ...
+          load = basis_reads;
+          next_a_re = working_data[31:0];
+          next_a_im = working_data[63:32];
+          next_b_re = 17'($signed(h22_next));
+          next_control.accumulate = 1'b1;
+          next_control.target = 3'd0;
         end
-        3'd3: begin
-          if (basis_row != 5'd16) begin
-            load = 1'b1;
-            next_a_re = working_data[31:0];
-            next_a_im = working_data[63:32];
-            next_b_re = 17'($signed(h22_next));
-            next_control.accumulate = 1'b1;
-            next_control.target = 3'd0;
-          end
-        end
-        3'd4: begin
-          load = 1'b1;
+        4'd6: begin
+          // num2 = c2 h11 ...
+          load = basis_reads;
           next_a_re = working_data[31:0];
           next_a_im = working_data[63:32];
           next_b_re = 17'($signed(h11_next));
           next_control.accumulate = 1'b1;
           next_control.target = 3'd1;
         end
-        3'd5: begin
-          load = 1'b1;
+        4'd8: begin
+          // ... - c2 conj(h12)
+          load = basis_reads;
           load_a = 1'b0;
           next_b_re = 17'($signed(h12_re_next));
           next_b_im = 17'($signed(h12_im_next));
@@ -1116,8 +1114,9 @@ module tracker #(
           next_control.accumulate = 1'b1;
           next_control.target = 3'd0;
         end
-        3'd6: begin
-          load = 1'b1;
+        4'd10: begin
+          // ... - c1 h12
+          load = basis_reads;
           next_a_re = sum_hold[31:0];
           next_a_im = sum_hold[63:32];
           next_b_re = 17'($signed(h12_re_next));
@@ -1127,10 +1126,11 @@ module tracker #(
           next_control.accumulate = 1'b1;
           next_control.target = 3'd1;
         end
-        default: ;
+        default: load = 1'b0;
       endcase
+    end else begin
+      load = 1'b0;
     end
-    if (!load) next_control = '0;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -1144,27 +1144,65 @@ module tracker #(
       operand_signs <= next_signs;
     end
 
-    // Hold the second weight of a row and the first sum of a basis row
+    // Hold the weights of a published row and the first sum of a basis row
     if (issue_stage[2].kind == ISSUE_GATHER || issue_stage[2].kind == ISSUE_BASIS_ROW) begin
       second_weight <= published_data[63:32];
     end
     if (issue_stage[2].kind == ISSUE_BASIS_ROW) first_weight <= published_data[31:0];
-    if (stage == STAGE_BASIS && basis_phase == 3'd3) sum_hold <= working_data;
+    if (stage == STAGE_BASIS && basis_phase == 4'd4) sum_hold <= working_data;
+
+    // Scale num1 and num2 one cycle ahead of their W products
+    scaled_re <= saturate24(shifted_re);
+    scaled_im <= saturate24(shifted_im);
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_operand <= '0;
+      control_tree <= '0;
+      control_result <= '0;
+    end else if (abort) begin
+      control_operand <= '0;
+      control_tree <= '0;
+      control_result <= '0;
+    end else begin
+      if (load) begin
+        control_operand <= next_control;
+      end else if (control_operand.valid && control_operand.two_pass && !control_operand.pass) begin
+        control_operand.pass <= 1'b1;
+      end else begin
+        control_operand <= '0;
+      end
+      control_tree <= control_operand;
+      control_result <= control_tree;
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Shared shifter: Tn = T >>> (14 + E') and the basis scaling of num
 
   logic [ACCUMULATOR-1:0] accumulator_re [7];
-  logic [ACCUMULATOR-1:0] accumulator_im [7];
+  logic [ACCUMULATOR-1:0] accumulator_im [5];
 
-  always_comb begin
+  // Imaginary parts exist for the gather sets and A12 only
+  function automatic logic [2:0] imaginary_index(logic [2:0] target);
+    return target == 3'd6 ? 3'd4 : {1'b0, target[1:0]};
+  endfunction
+
+  // Register the shift amount, it fans out to every bit of the shifters
+  always_ff @(posedge gated_clk) begin
+    if (stage == STAGE_GATHER) shift_amount <= 7'd28 + 7'(exponent_next);
+    if (stage == STAGE_RECIPROCAL) shift_amount <= basis_shift;
+  end
+
+  // Select the source a cycle ahead: W2 of the basis, else the set being finished
+  always_ff @(posedge gated_clk) begin
     if (stage == STAGE_BASIS) begin
-      shift_index = basis_phase == 3'd2 ? 3'd1 : 3'd0;
-      shift_amount = basis_shift;
+      shift_index <= {2'b00, basis_phase == 4'd0};
+    end else if (finish_state == FINISH_IDLE) begin
+      shift_index <= {1'b0, set_full[1], 1'b0};
     end else begin
-      shift_index = {1'b0, finish_set, finish_state == FINISH_SECOND};
-      shift_amount = 7'd28 + 7'(exponent_next);
+      shift_index <= {1'b0, finish_set, 1'b1};
     end
   end
 
@@ -1174,57 +1212,64 @@ module tracker #(
   assign shifted_im = SHIFTED'($signed(shift_source_im) >>> shift_amount);
 
   // ---------------------------------------------------------------------------
-  // MAC stage 1: Booth partial products and carry-save trees, real part in
-  // tree 0 (rr, ii) and imaginary part in tree 1 (ri, ir)
+  // MAC stage 1: Booth partial products of the two real products of this
+  // pass, rr and ii for the real part, ri and ir for the imaginary part
 
-  logic [SUM-1:0] partial [2][ROWS];
-  logic [SUM-1:0] tree_sum [2];
-  logic [SUM-1:0] tree_carry [2];
-  logic [SUM-1:0] product_sum [2];
-  logic [SUM-1:0] product_carry [2];
-  logic [SUM-1:0] addend_next [2];
-  logic [SUM-1:0] addend_value [2];
-  logic [SUM-1:0] total [2];
-  logic [SUM-1:0] result_value [2];
+  logic [SUM-1:0] partial [ROWS];
+  logic [SUM-1:0] tree_sum;
+  logic [SUM-1:0] tree_carry;
+  logic [SUM-1:0] product_sum;
+  logic [SUM-1:0] product_carry;
+  logic [SUM-1:0] addend_next;
+  logic [SUM-1:0] addend_value;
+  logic [SUM-1:0] total;
+  logic [SUM-1:0] result_value;
+  logic [16:0]    multiplier_first;
+  logic [16:0]    multiplier_second;
+  logic           flip_first;
+  logic           flip_second;
+
+  assign multiplier_first = control_operand.pass ? operand_b_im : operand_b_re;
+  assign multiplier_second = control_operand.pass ? operand_b_re : operand_b_im;
+  assign flip_first = control_operand.pass ? operand_signs[1] : operand_signs[3];
+  assign flip_second = control_operand.pass ? operand_signs[0] : operand_signs[2];
 
   always_comb begin
-    for (int part = 0; part < 2; part++) begin
-      logic [1:0] last_negative;
-      for (int product = 0; product < 2; product++) begin
-        logic [33:0] multiplicand;
-        logic [17:0] multiplier;
-        logic        flip;
-        logic        carried;
-        multiplicand = 34'($signed(product == 0 ? operand_a_re : operand_a_im));
-        multiplier = 18'($signed(part == product ? operand_b_re : operand_b_im));
-        flip = operand_signs[3 - 2 * part - product];
-        carried = 1'b0;
-        for (int digit = 0; digit < 9; digit++) begin
-          logic        below;
-          logic        one;
-          logic        two;
-          logic        negative;
-          logic [33:0] field;
-          below = digit == 0 ? 1'b0 : multiplier[2*digit-1];
-          one = multiplier[2*digit] ^ below;
-          two = (multiplier[2*digit+1] & !multiplier[2*digit] & !below)
-                | (!multiplier[2*digit+1] & multiplier[2*digit] & below);
-          negative = multiplier[2*digit+1] ^ flip;
-          field = one ? multiplicand : (two ? {multiplicand[32:0], 1'b0} : 34'd0);
-          field = field ^ {34{negative}};
-          field[33] = !field[33];
-          partial[part][9*product+digit] = SUM'(field) << (2 * digit);
+    logic [1:0] last_negative;
+    for (int product = 0; product < 2; product++) begin
+      logic [33:0] multiplicand;
+      logic [17:0] multiplier;
+      logic        flip;
+      logic        carried;
+      multiplicand = 34'($signed(product == 0 ? operand_a_re : operand_a_im));
+      multiplier = 18'($signed(product == 0 ? multiplier_first : multiplier_second));
+      flip = product == 0 ? flip_first : flip_second;
+      carried = 1'b0;
+      for (int digit = 0; digit < 9; digit++) begin
+        logic        below;
+        logic        one;
+        logic        two;
+        logic        negative;
+        logic [33:0] field;
+        below = digit == 0 ? 1'b0 : multiplier[2*digit-1];
+        one = multiplier[2*digit] ^ below;
+        two = (multiplier[2*digit+1] & !multiplier[2*digit] & !below)
+              | (!multiplier[2*digit+1] & multiplier[2*digit] & below);
+        negative = multiplier[2*digit+1] ^ flip;
+        field = one ? multiplicand : (two ? {multiplicand[32:0], 1'b0} : 34'd0);
+        field = field ^ {34{negative}};
+        field[33] = !field[33];
+        partial[9*product+digit] = SUM'(field) << (2 * digit);
 
-          // The +1 of a negated row rides in the free low bits of the next row
-          if (digit != 0) partial[part][9*product+digit][2*digit-2] = carried;
-          carried = negative;
-        end
-        last_negative[product] = carried;
+        // The +1 of a negated row rides in the free low bits of the next row
+        if (digit != 0) partial[9*product+digit][2*digit-2] = carried;
+        carried = negative;
       end
-      partial[part][18] = EXTENSION;
-      partial[part][18][16] = last_negative[0] ^ last_negative[1];
-      partial[part][18][17] = last_negative[0] & last_negative[1];
+      last_negative[product] = carried;
     end
+    partial[18] = EXTENSION;
+    partial[18][16] = last_negative[0] ^ last_negative[1];
+    partial[18][17] = last_negative[0] & last_negative[1];
   end
 
   function automatic int rows_at(int level);
@@ -1234,99 +1279,91 @@ module tracker #(
     return count;
   endfunction
 
-  for (genvar part = 0; part < 2; part++) begin : g_tree
-    logic [SUM-1:0] tree [LEVELS+1][ROWS] /* verilator split_var */;
+  logic [SUM-1:0] tree [LEVELS+1][ROWS] /* verilator split_var */;
 
-    for (genvar row = 0; row < ROWS; row++) begin : g_input
-      assign tree[0][row] = partial[part][row];
-    end
-
-    for (genvar level = 0; level < LEVELS; level++) begin : g_level
-      localparam int INPUTS = rows_at(level);
-      localparam int GROUPS = INPUTS / 3;
-      localparam int REST = INPUTS - 3 * GROUPS;
-      for (genvar group = 0; group < GROUPS; group++) begin : g_group
-        wire [SUM-1:0] a = tree[level][3*group];
-        wire [SUM-1:0] b = tree[level][3*group+1];
-        wire [SUM-1:0] c = tree[level][3*group+2];
-        wire [SUM-2:0] majority = (a[SUM-2:0] & b[SUM-2:0]) | (a[SUM-2:0] & c[SUM-2:0])
-                                  | (b[SUM-2:0] & c[SUM-2:0]);
-        assign tree[level+1][2*group] = a ^ b ^ c;
-        assign tree[level+1][2*group+1] = {majority, 1'b0};
-      end
-      for (genvar rest = 0; rest < REST; rest++) begin : g_rest
-        assign tree[level+1][2*GROUPS+rest] = tree[level][3*GROUPS+rest];
-      end
-      for (genvar unused = 2 * GROUPS + REST; unused < ROWS; unused++) begin : g_unused
-        assign tree[level+1][unused] = '0;
-      end
-    end
-
-    assign tree_sum[part] = tree[LEVELS][0];
-    assign tree_carry[part] = tree[LEVELS][1];
+  for (genvar row = 0; row < ROWS; row++) begin : g_input
+    assign tree[0][row] = partial[row];
   end
 
-  // Select the addend while the trees reduce
-  always_comb begin
-    for (int part = 0; part < 2; part++) begin
-      case (control_operand.addend)
-        ADDEND_ACCUMULATOR: begin
-          addend_next[part] = part == 0 ? SUM'($signed(accumulator_re[control_operand.target]))
-                                        : SUM'($signed(accumulator_im[control_operand.target]));
-        end
-        ADDEND_FIRST_TN: addend_next[part] = {part == 0 ? first_tn_re : first_tn_im, 16'd0};
-        ADDEND_SECOND_TN: addend_next[part] = {part == 0 ? second_tn_re : second_tn_im, 16'd0};
-        ADDEND_GAIN_DIAGONAL: begin
-          addend_next[part] = {part == 0 ? accumulator_re[4][ACCUMULATOR-1:14]
-                                         : accumulator_re[5][ACCUMULATOR-1:14], 16'd0};
-        end
-        ADDEND_GAIN_CROSS: begin
-          addend_next[part] = {part == 0 ? accumulator_re[6][ACCUMULATOR-1:14]
-                                         : accumulator_im[6][ACCUMULATOR-1:14], 16'd0};
-        end
-        ADDEND_RESULT: addend_next[part] = result_value[part];
-        default: addend_next[part] = '0;
-      endcase
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    localparam int INPUTS = rows_at(level);
+    localparam int GROUPS = INPUTS / 3;
+    localparam int REST = INPUTS - 3 * GROUPS;
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      wire [SUM-1:0] a = tree[level][3*group];
+      wire [SUM-1:0] b = tree[level][3*group+1];
+      wire [SUM-1:0] c = tree[level][3*group+2];
+      wire [SUM-2:0] majority = (a[SUM-2:0] & b[SUM-2:0]) | (a[SUM-2:0] & c[SUM-2:0])
+                                | (b[SUM-2:0] & c[SUM-2:0]);
+      assign tree[level+1][2*group] = a ^ b ^ c;
+      assign tree[level+1][2*group+1] = {majority, 1'b0};
     end
+    for (genvar rest = 0; rest < REST; rest++) begin : g_rest
+      assign tree[level+1][2*GROUPS+rest] = tree[level][3*GROUPS+rest];
+    end
+    for (genvar unused = 2 * GROUPS + REST; unused < ROWS; unused++) begin : g_unused
+      assign tree[level+1][unused] = '0;
+    end
+  end
+
+  assign tree_sum = tree[LEVELS][0];
+  assign tree_carry = tree[LEVELS][1];
+
+  // Select the addend of this pass while the tree reduces
+  always_comb begin
+    case (control_operand.addend)
+      ADDEND_ACCUMULATOR: begin
+        addend_next = control_operand.pass
+            ? SUM'($signed(accumulator_im[imaginary_index(control_operand.target)]))
+            : SUM'($signed(accumulator_re[control_operand.target]));
+      end
+      ADDEND_FIRST_TN: addend_next = {control_operand.pass ? first_tn_im : first_tn_re, 16'd0};
+      ADDEND_SECOND_TN: addend_next = {control_operand.pass ? second_tn_im : second_tn_re, 16'd0};
+      ADDEND_GAIN_DIAGONAL: begin
+        addend_next = {control_operand.pass ? accumulator_re[5][ACCUMULATOR-1:14]
+                                            : accumulator_re[4][ACCUMULATOR-1:14], 16'd0};
+      end
+      ADDEND_GAIN_CROSS: begin
+        addend_next = {control_operand.pass ? accumulator_im[4][ACCUMULATOR-1:14]
+                                            : accumulator_re[6][ACCUMULATOR-1:14], 16'd0};
+      end
+      ADDEND_RESULT: addend_next = result_value;
+      default: addend_next = '0;
+    endcase
   end
 
   always_ff @(posedge gated_clk) begin
-    product_sum[0] <= tree_sum[0];
-    product_carry[0] <= tree_carry[0];
-    product_sum[1] <= tree_sum[1];
-    product_carry[1] <= tree_carry[1];
-    addend_value[0] <= addend_next[0];
-    addend_value[1] <= addend_next[1];
+    product_sum <= tree_sum;
+    product_carry <= tree_carry;
+    addend_value <= addend_next;
   end
 
   // ---------------------------------------------------------------------------
   // MAC stage 2: addend + sum + carry, then the accumulators and the result
 
-  logic [SUM-1:0] adder_x [3];
-  logic [SUM-1:0] adder_y [3];
-  logic [2:0]     adder_carry;
-  logic [SUM-1:0] adder_total [3];
+  logic [SUM-1:0] adder_x [2];
+  logic [SUM-1:0] adder_y [2];
+  logic [1:0]     adder_carry;
+  logic [SUM-1:0] adder_total [2];
+  wire  [SUM-2:0] stage_majority = (addend_value[SUM-2:0] & product_sum[SUM-2:0])
+                                   | (addend_value[SUM-2:0] & product_carry[SUM-2:0])
+                                   | (product_sum[SUM-2:0] & product_carry[SUM-2:0]);
 
-  for (genvar part = 0; part < 2; part++) begin : g_compress
-    wire [SUM-2:0] majority = (addend_value[part][SUM-2:0] & product_sum[part][SUM-2:0])
-                              | (addend_value[part][SUM-2:0] & product_carry[part][SUM-2:0])
-                              | (product_sum[part][SUM-2:0] & product_carry[part][SUM-2:0]);
-    assign adder_x[part] = addend_value[part] ^ product_sum[part] ^ product_carry[part];
-    assign adder_y[part] = {majority, 1'b0};
-    assign adder_carry[part] = 1'b0;
-    assign total[part] = adder_total[part];
-  end
+  assign adder_x[0] = addend_value ^ product_sum ^ product_carry;
+  assign adder_y[0] = {stage_majority, 1'b0};
+  assign adder_carry[0] = 1'b0;
+  assign total = adder_total[0];
 
   // Floor test: determinant - floor value
-  assign adder_x[2] = SUM'($signed(determinant));
-  assign adder_y[2] = ~SUM'($signed(floor_value));
-  assign adder_carry[2] = 1'b1;
-  assign floor_below = adder_total[2][33];
+  assign adder_x[1] = SUM'($signed(determinant));
+  assign adder_y[1] = ~SUM'($signed(floor_value));
+  assign adder_carry[1] = 1'b1;
+  assign floor_below = adder_total[1][33];
 
   // Parallel prefix adders. The levels are kept so that logic optimization
   // does not fold the prefix tree back into a ripple chain.
-  for (genvar index = 0; index < 3; index++) begin : g_adder
-    localparam int WIDTH = index < 2 ? SUM : 34;
+  for (genvar index = 0; index < 2; index++) begin : g_adder
+    localparam int WIDTH = index == 0 ? SUM : 34;
     (* keep *) logic [WIDTH-1:0] carry_generate [PREFIX_LEVELS+1] /* verilator split_var */;
     (* keep *) logic [WIDTH-1:0] carry_propagate [PREFIX_LEVELS+1] /* verilator split_var */;
     wire [WIDTH-1:0] x = adder_x[index][WIDTH-1:0];
@@ -1357,72 +1394,66 @@ module tracker #(
   end
 
   always_ff @(posedge gated_clk) begin
-    result_value[0] <= total[0];
-    result_value[1] <= total[1];
+    result_value <= total;
     if (stage == STAGE_SETUP) begin
-      for (int index = 0; index < 7; index++) begin
-        accumulator_re[index] <= '0;
-        accumulator_im[index] <= '0;
-      end
+      for (int index = 0; index < 7; index++) accumulator_re[index] <= '0;
+      for (int index = 0; index < 5; index++) accumulator_im[index] <= '0;
     end else begin
       if (release_set) begin
         accumulator_re[{1'b0, finish_set, 1'b0}] <= '0;
-        accumulator_im[{1'b0, finish_set, 1'b0}] <= '0;
         accumulator_re[{1'b0, finish_set, 1'b1}] <= '0;
+        accumulator_im[{1'b0, finish_set, 1'b0}] <= '0;
         accumulator_im[{1'b0, finish_set, 1'b1}] <= '0;
       end
       if (control_tree.valid && control_tree.accumulate) begin
-        accumulator_re[control_tree.target] <= total[0][ACCUMULATOR-1:0];
-        accumulator_im[control_tree.target] <= total[1][ACCUMULATOR-1:0];
+        if (control_tree.pass) begin
+          accumulator_im[imaginary_index(control_tree.target)] <= total[ACCUMULATOR-1:0];
+        end else begin
+          accumulator_re[control_tree.target] <= total[ACCUMULATOR-1:0];
+        end
       end
-    end
-  end
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      control_operand <= '0;
-      control_tree <= '0;
-      control_result <= '0;
-    end else if (abort) begin
-      control_operand <= '0;
-      control_tree <= '0;
-      control_result <= '0;
-    end else begin
-      control_operand <= next_control;
-      control_tree <= control_operand;
-      control_result <= control_tree;
     end
   end
 
   assign pipeline_empty = issue_stage[0].kind == ISSUE_NONE & issue_stage[1].kind == ISSUE_NONE
-                          & issue_stage[2].kind == ISSUE_NONE & second_op.kind == ISSUE_NONE
+                          & issue_stage[2].kind == ISSUE_NONE & issue_stage[3].kind == ISSUE_NONE
+                          & issue_stage[4].kind == ISSUE_NONE
                           & !control_operand.valid & !control_tree.valid & !control_result.valid;
 
   // ---------------------------------------------------------------------------
-  // Results
+  // Results, real part first
 
   logic [31:0] first_column;
-  logic [31:0] result_column;
+  logic [31:0] sum_low;
+  logic [15:0] column_low;
+  logic [31:0] result_wide;
+  logic [15:0] result_narrow;
 
   wire unused_result_control = ^{control_result.addend, control_result.accumulate, control_result.target,
-                                 control_result.count};
+                                 control_result.count, control_result.two_pass};
 
-  assign result_column = {saturate16(result_value[1][SUM-1:16]), saturate16(result_value[0][SUM-1:16])};
+  assign result_wide = saturate32(result_value[SUM-1:16]);
+  assign result_narrow = saturate16(result_value[SUM-1:16]);
 
   always_ff @(posedge gated_clk) begin
     if (control_result.valid) begin
       case (control_result.result)
+        RESULT_SUMS: if (!control_result.pass) sum_low <= result_wide;
         RESULT_GAIN_DIAGONAL: begin
-          g11_next <= saturate32(result_value[0][SUM-1:16]);
-          g22_next <= saturate32(result_value[1][SUM-1:16]);
+          if (control_result.pass) g22_next <= result_wide;
+          else g11_next <= result_wide;
         end
         RESULT_GAIN_CROSS: begin
-          g12_re_next <= saturate32(result_value[0][SUM-1:16]);
-          g12_im_next <= saturate32(result_value[1][SUM-1:16]);
+          if (control_result.pass) g12_im_next <= result_wide;
+          else g12_re_next <= result_wide;
         end
-        RESULT_PRODUCT: product_value <= result_value[0][31:0];
-        RESULT_DETERMINANT: determinant <= result_value[0][32:0];
-        RESULT_FIRST_COLUMN: first_column <= result_column;
+        RESULT_PRODUCT: product_value <= result_value[31:0];
+        RESULT_DETERMINANT: determinant <= result_value[32:0];
+        RESULT_FIRST_COLUMN: begin
+          if (control_result.pass) first_column[31:16] <= result_narrow;
+          else first_column[15:0] <= result_narrow;
+        end
+        RESULT_SECOND_COLUMN: if (!control_result.pass) column_low <= result_narrow;
         default: ;
       endcase
     end
@@ -1450,21 +1481,21 @@ module tracker #(
     work_write = 1'b0;
     work_address = '0;
     work_data = '0;
-    if (control_result.valid && control_result.result == RESULT_SUMS) begin
+    if (control_result.valid && control_result.pass && control_result.result == RESULT_SUMS) begin
       work_write = 1'b1;
       work_address = 6'd16 + {1'b0, control_result.row, control_result.column};
-      work_data = {saturate32(result_value[1][SUM-1:16]), saturate32(result_value[0][SUM-1:16])};
-    end else if (control_result.valid && control_result.result == RESULT_SECOND_COLUMN) begin
+      work_data = {result_wide, sum_low};
+    end else if (control_result.valid && control_result.pass && control_result.result == RESULT_SECOND_COLUMN) begin
       work_write = 1'b1;
       work_address = {2'b00, control_result.row};
-      work_data = {result_column, first_column};
+      work_data = {result_narrow, column_low, first_column};
     end else if (issue_stage[2].kind == ISSUE_COPY) begin
       work_write = 1'b1;
       work_address = {2'b00, issue_stage[2].row};
       work_data = published_data;
-    end else if (basis_running && basis_row != 5'd16 && basis_phase < 3'd2) begin
+    end else if (basis_reads && (basis_phase == 4'd1 || basis_phase == 4'd3)) begin
       work_read = 1'b1;
-      work_address = 6'd16 + {basis_row[3:0], basis_phase[0]};
+      work_address = 6'd16 + {basis_row[3:0], basis_phase[1]};
     end
   end
 
