@@ -248,6 +248,7 @@ module tracker #(
     FINISH_IDLE,
     FINISH_FIRST,
     FINISH_SECOND,
+    FINISH_THIRD,
     FINISH_READ,
     FINISH_WAIT
   } finish_state_t;
@@ -502,7 +503,7 @@ module tracker #(
 
   assign set_full[0] = set_active[0] & set_count[0] == 5'd16;
   assign set_full[1] = set_active[1] & set_count[1] == 5'd16;
-  assign release_set = finish_state == FINISH_SECOND;
+  assign release_set = finish_state == FINISH_THIRD;
 
   always_ff @(posedge gated_clk) begin
     if (stage == STAGE_SETUP) begin
@@ -794,7 +795,8 @@ module tracker #(
           end
         end
         FINISH_FIRST: finish_state <= FINISH_SECOND;
-        FINISH_SECOND: begin
+        FINISH_SECOND: finish_state <= FINISH_THIRD;
+        FINISH_THIRD: begin
           finish_reads <= '0;
           finish_state <= FINISH_READ;
         end
@@ -820,11 +822,11 @@ module tracker #(
   end
 
   always_ff @(posedge gated_clk) begin
-    if (finish_state == FINISH_FIRST) begin
+    if (finish_state == FINISH_SECOND) begin
       first_tn_re <= shifted_re[39:0];
       first_tn_im <= shifted_im[39:0];
     end
-    if (finish_state == FINISH_SECOND) begin
+    if (finish_state == FINISH_THIRD) begin
       second_tn_re <= shifted_re[39:0];
       second_tn_im <= shifted_im[39:0];
     end
@@ -929,9 +931,12 @@ module tracker #(
 
   logic [31:0] operand_a_re;
   logic [31:0] operand_a_im;
-  logic [16:0] operand_b_re;
-  logic [16:0] operand_b_im;
-  logic [3:0]  operand_signs;
+  logic        second_pass;
+  logic [16:0] multiplier_first;
+  logic [16:0] multiplier_second;
+  logic        flip_first;
+  logic        flip_second;
+  logic [1:0]  flip_later;
   logic        load;
   logic        load_a;
   logic [31:0] next_a_re;
@@ -1133,15 +1138,25 @@ module tracker #(
     end
   end
 
+  assign second_pass = !load & control_operand.valid & control_operand.two_pass & !control_operand.pass;
+
   always_ff @(posedge gated_clk) begin
     if (load && load_a) begin
       operand_a_re <= next_a_re;
       operand_a_im <= next_a_im;
     end
+    // Swap the multipliers for the imaginary pass
     if (load) begin
-      operand_b_re <= next_b_re;
-      operand_b_im <= next_b_im;
-      operand_signs <= next_signs;
+      multiplier_first <= next_b_re;
+      multiplier_second <= next_b_im;
+      flip_first <= next_signs[3];
+      flip_second <= next_signs[2];
+      flip_later <= next_signs[1:0];
+    end else if (second_pass) begin
+      multiplier_first <= multiplier_second;
+      multiplier_second <= multiplier_first;
+      flip_first <= flip_later[1];
+      flip_second <= flip_later[0];
     end
 
     // Hold the weights of a published row and the first sum of a basis row
@@ -1168,7 +1183,7 @@ module tracker #(
     end else begin
       if (load) begin
         control_operand <= next_control;
-      end else if (control_operand.valid && control_operand.two_pass && !control_operand.pass) begin
+      end else if (second_pass) begin
         control_operand.pass <= 1'b1;
       end else begin
         control_operand <= '0;
@@ -1195,10 +1210,11 @@ module tracker #(
     if (stage == STAGE_RECIPROCAL) shift_amount <= basis_shift;
   end
 
-  // Select the source a cycle ahead: W2 of the basis, else the set being finished
+  // Select the source two cycles ahead of the result: num2 of the basis,
+  // else the set being finished
   always_ff @(posedge gated_clk) begin
     if (stage == STAGE_BASIS) begin
-      shift_index <= {2'b00, basis_phase == 4'd0};
+      shift_index <= {2'b00, basis_phase == 4'd13};
     end else if (finish_state == FINISH_IDLE) begin
       shift_index <= {1'b0, set_full[1], 1'b0};
     end else begin
@@ -1206,8 +1222,11 @@ module tracker #(
     end
   end
 
-  assign shift_source_re = {accumulator_re[shift_index], 14'd0};
-  assign shift_source_im = {accumulator_im[shift_index], 14'd0};
+  always_ff @(posedge gated_clk) begin
+    shift_source_re <= {accumulator_re[shift_index], 14'd0};
+    shift_source_im <= {accumulator_im[shift_index], 14'd0};
+  end
+
   assign shifted_re = SHIFTED'($signed(shift_source_re) >>> shift_amount);
   assign shifted_im = SHIFTED'($signed(shift_source_im) >>> shift_amount);
 
@@ -1224,15 +1243,6 @@ module tracker #(
   logic [SUM-1:0] addend_value;
   logic [SUM-1:0] total;
   logic [SUM-1:0] result_value;
-  logic [16:0]    multiplier_first;
-  logic [16:0]    multiplier_second;
-  logic           flip_first;
-  logic           flip_second;
-
-  assign multiplier_first = control_operand.pass ? operand_b_im : operand_b_re;
-  assign multiplier_second = control_operand.pass ? operand_b_re : operand_b_im;
-  assign flip_first = control_operand.pass ? operand_signs[1] : operand_signs[3];
-  assign flip_second = control_operand.pass ? operand_signs[0] : operand_signs[2];
 
   always_comb begin
     logic [1:0] last_negative;
