@@ -1,0 +1,103 @@
+# Modbury-SST build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_DIR ?= build/flow
+LANES ?= $(shell sed -n 's/.*parameter int LANES = \([0-9]*\);.*/\1/p' rtl/modbury_pkg.sv)
+THREADS := 4
+export FLOW_DIR LANES
+export OMP_NUM_THREADS := $(THREADS)
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+SETTINGS := flow/settings.tcl flow/common.tcl
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := $(sort $(wildcard constraints/*.sdc))
+
+.PHONY: synth floorplan scan pdn place check-place early ci signoff-ci FORCE
+
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+scan: $(FLOW_DIR)/scan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/timing_func.summary $(FLOW_DIR)/timing_mbist.summary $(FLOW_DIR)/place.png
+
+# Record a stage's inputs by content
+# The stamp is rewritten only when the content changes, so a stage reruns
+# only when something it reads is different, not merely newer.
+define stamp
+@mkdir -p $(FLOW_DIR)
+@{ echo "LANES=$(LANES)"; sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+# Run one stage and log its time
+define run_stage
+@echo "== $(1)"
+@start=$$(date +%s); \
+  $(2) > $(FLOW_DIR)/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }; \
+  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/times.rpt
+endef
+
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
+# Synthesis
+$(FLOW_DIR)/synth.inputs: FORCE
+	$(call stamp,flow/synth.tcl flow/settings.tcl $(RTL))
+
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
+	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
+	@cat $(FLOW_DIR)/synth_units.rpt
+
+# Floorplan
+$(FLOW_DIR)/floorplan.inputs: FORCE | $(FLOW_DIR)/synth.v
+	$(call stamp,$(FLOW_DIR)/synth.v flow/floorplan.tcl $(SETTINGS))
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.inputs
+	$(call run_stage,floorplan,$(OPENROAD_RUN) flow/floorplan.tcl)
+
+# Scan flops
+$(FLOW_DIR)/scan.inputs: FORCE | $(FLOW_DIR)/floorplan.odb
+	$(call stamp,$(FLOW_DIR)/floorplan.odb flow/scan.tcl $(SETTINGS))
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.inputs
+	$(call run_stage,scan,$(OPENROAD_RUN) flow/scan.tcl)
+
+# Power grid
+$(FLOW_DIR)/pdn.inputs: FORCE | $(FLOW_DIR)/scan.odb
+	$(call stamp,$(FLOW_DIR)/scan.odb flow/pdn.tcl $(SETTINGS))
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.inputs
+	$(call run_stage,pdn,$(OPENROAD_RUN) flow/pdn.tcl)
+
+# Placement
+$(FLOW_DIR)/place.inputs: FORCE | $(FLOW_DIR)/pdn.odb
+	$(call stamp,$(FLOW_DIR)/pdn.odb flow/place.tcl $(SETTINGS) $(SDC))
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.inputs
+	$(call run_stage,place,$(OPENROAD_RUN) flow/place.tcl)
+	@cat $(FLOW_DIR)/place_area.rpt
+
+# Timing of the placed design at the slow corner
+$(FLOW_DIR)/timing_%.summary: $(FLOW_DIR)/place.odb $(SDC) flow/timing.tcl
+	$(call run_stage,timing_$*,MODE=$* $(OPENROAD_RUN) flow/timing.tcl)
+
+# Layout picture, drawn off screen
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/image.tcl
+	$(call run_stage,image,STAGE=place RESOLUTION=4 QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/image.tcl)
+
+# Checks of the placed design
+check-place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/timing_func.summary $(FLOW_DIR)/timing_mbist.summary $(FLOW_DIR)/place.png
+	PLACED_ODB=$(FLOW_DIR)/place.odb $(OPENROAD_RUN) scripts/check_placement.tcl
+
+early: $(FLOW_DIR)/place.odb
+	$(SIGNOFF) run signoff/modbury_sst.toml --early $(FLOW_DIR)/place.odb --out $(FLOW_DIR)/signoff-early
+
+signoff-ci:
+	$(SIGNOFF) run signoff/modbury_sst.toml --only lock,design,bench --out $(FLOW_DIR)/signoff-ci
+
+ci: signoff-ci place early check-place

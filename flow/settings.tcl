@@ -1,0 +1,97 @@
+# Flow settings
+
+# Design
+set design modbury_sst
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set threads 4
+
+# Kit views
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_masters {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+
+# The memories are characterized at -55 C for the fast corner, the cells at -40 C
+set corner_views {
+  slow {cells slow_1p08V_125C macros slow_1p08V_125C}
+  typ  {cells typ_1p20V_25C   macros typ_1p20V_25C}
+  fast {cells fast_1p32V_m40C macros fast_1p32V_m55C}
+}
+
+proc liberty_files {corner} {
+  global kit_dir macro_masters corner_views
+  set views [dict get $corner_views $corner]
+  set files [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views cells].lib]
+  foreach master $macro_masters {
+    lappend files $kit_dir/sg13g2_sram/lib/${master}_[dict get $views macros].lib
+  }
+  return $files
+}
+
+proc macro_lefs {} {
+  global kit_dir macro_masters
+  return [lmap master $macro_masters { string cat $kit_dir/sg13g2_sram/lef/$master.lef }]
+}
+
+# Synthesis
+set clock_period_ps 7142
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_min_flops 3
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Floorplan
+set remove_synthesis_buffers 0
+set utilization 0.52
+set aspect_ratio 1.4
+set scan_flop_cell sg13g2_sdfrbpq_1
+set growth_after_placement 1.175
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set die_margin_x 4.8
+set die_margin_y 7.56
+set bus_channel 120.0
+set macro_halo 10.0
+set min_channel 60.0
+set edge_strip 160.0
+set bus_stage_height 120.0
+
+# Routing layers and tracks
+set min_signal_layer Metal2
+set max_signal_layer TopMetal1
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Pins
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_horizontal {Metal3}
+
+# Power grid
+set rail_width 0.44
+set top_strap_width 6.0
+set top_strap_spacing 6.0
+set top_straps_per_tap 6
+set tap_strap_width 12.0
+set tap_strap_spacing 6.0
+set tap_pin_height 12.0
+set macro_strap_width 4.0
+set macro_strap_spacing 4.0
+set macro_strap_pitch 20.0
+
+# Placement
+set place_density 0.62
+set timing_driven 0
+
+# Wire parasitics before routing, per micron, correlated to extraction on the kit
+set signal_wire_rc {2.07259e-03 1.73072e-04}
+set clock_wire_rc {2.48603e-03 1.44812e-04}
