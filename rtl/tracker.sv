@@ -101,10 +101,27 @@ module tracker #(
     return masks;
   endfunction
 
-  function automatic logic [16*8-1:0] offset_table();
-    logic [16*8-1:0] offsets;
-    for (int row = 0; row < 16; row++) offsets[row*8 +: 8] = 8'(row_offset(row));
-    return offsets;
+  // Local address of R(row, column) in the lane that holds it, at bits
+  // ((lane * 16 + row) * 16 + column) * 7
+  function automatic logic [LANES*256*7-1:0] address_table();
+    logic [LANES*256*7-1:0] addresses;
+    int low;
+    int high;
+    int entry;
+    addresses = '0;
+    for (int row = 0; row < 16; row++) begin
+      for (int column = 0; column < 16; column++) begin
+        low = row < column ? row : column;
+        high = row < column ? column : row;
+        entry = row_offset(low) + high - low;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (entry >= lane_first(lane) && entry < lane_first(lane + 1)) begin
+            addresses[((lane * 16 + row) * 16 + column) * 7 +: 7] = 7'(entry - lane_first(lane));
+          end
+        end
+      end
+    end
+    return addresses;
   endfunction
 
   // Minus the sign-extension weight of every Booth row, modulo 2^SUM
@@ -116,24 +133,32 @@ module tracker #(
   endfunction
 
   localparam logic [LANES*256-1:0] LANE_MASKS = lane_mask_table();
-  localparam logic [16*8-1:0] OFFSETS = offset_table();
+  localparam logic [LANES*256*7-1:0] ADDRESSES = address_table();
   localparam logic [SUM-1:0] EXTENSION = extension_constant();
 
   // ---------------------------------------------------------------------------
   // Arithmetic helpers
 
+  // The final pair holds the highest set bit, so it is zero only for zero
   function automatic logic [6:0] bit_length(logic [63:0] value);
-    logic [63:0] window;
-    logic [5:0] position;
-    window = value;
-    position = '0;
-    for (int level = 5; level >= 0; level--) begin
-      if ((window >> (1 << level)) != 64'd0) begin
-        position[level] = 1'b1;
-        window = window >> (1 << level);
-      end
-    end
-    return value == 64'd0 ? 7'd0 : 7'(position) + 7'd1;
+    logic [31:0] half;
+    logic [15:0] quarter;
+    logic [7:0]  eighth;
+    logic [3:0]  sixteenth;
+    logic [1:0]  pair;
+    logic [5:0]  position;
+    position[5] = |value[63:32];
+    half = position[5] ? value[63:32] : value[31:0];
+    position[4] = |half[31:16];
+    quarter = position[4] ? half[31:16] : half[15:0];
+    position[3] = |quarter[15:8];
+    eighth = position[3] ? quarter[15:8] : quarter[7:0];
+    position[2] = |eighth[7:4];
+    sixteenth = position[2] ? eighth[7:4] : eighth[3:0];
+    position[1] = |sixteenth[3:2];
+    pair = position[1] ? sixteenth[3:2] : sixteenth[1:0];
+    position[0] = pair[1];
+    return pair == 2'd0 ? 7'd0 : 7'(position) + 7'd1;
   endfunction
 
   function automatic logic [31:0] saturate32(logic [39:0] value);
@@ -171,11 +196,17 @@ module tracker #(
   endfunction
 
   function automatic logic [3:0] lowest_column(logic [15:0] mask);
+    logic [7:0] half;
+    logic [3:0] quarter;
+    logic [1:0] pair;
     logic [3:0] column;
-    column = 4'd0;
-    for (int index = 15; index >= 0; index--) begin
-      if (mask[index]) column = 4'(index);
-    end
+    column[3] = mask[7:0] == 8'd0;
+    half = column[3] ? mask[15:8] : mask[7:0];
+    column[2] = half[3:0] == 4'd0;
+    quarter = column[2] ? half[7:4] : half[3:0];
+    column[1] = quarter[1:0] == 2'd0;
+    pair = column[1] ? quarter[3:2] : quarter[1:0];
+    column[0] = pair[1] & !pair[0];
     return column;
   endfunction
 
@@ -575,16 +606,12 @@ module tracker #(
   logic [LANES-1:0]   lane_pop;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    localparam logic [7:0] FIRST = 8'(lane_first(lane));
-
     logic               prefer_down;
     logic               pick_valid;
     logic [15:0]        pick_mask;
     logic [3:0]         pick_row;
     logic [3:0]         pick_column;
-    logic [3:0]         low;
-    logic [3:0]         high;
-    logic [7:0]         entry;
+    logic [6:0]         pick_address;
     logic               granted;
     logic               accepted;
     logic [POINTER-1:0] occupancy;
@@ -597,9 +624,7 @@ module tracker #(
     assign pick_mask = prefer_down ? set_remaining[1][lane] : set_remaining[0][lane];
     assign pick_row = prefer_down ? set_row[1] : set_row[0];
     assign pick_column = lowest_column(pick_mask);
-    assign low = pick_row < pick_column ? pick_row : pick_column;
-    assign high = pick_row < pick_column ? pick_column : pick_row;
-    assign entry = OFFSETS[low*8 +: 8] + 8'(high) - 8'(low);
+    assign pick_address = ADDRESSES[((lane * 16 + 32'(pick_row)) * 16 + 32'(pick_column)) * 7 +: 7];
 
     // Keep a request only while its return has a buffer entry
     assign granted = gather_request[lane] & gather_grant[lane];
@@ -648,7 +673,7 @@ module tracker #(
 
     always_ff @(posedge gated_clk) begin
       if (take[lane]) begin
-        request_address[lane] <= 7'(entry - FIRST);
+        request_address[lane] <= pick_address;
         request_set[lane] <= prefer_down;
         request_conjugate[lane] <= pick_row > pick_column;
         request_column[lane] <= pick_column;
@@ -850,7 +875,7 @@ module tracker #(
   logic        floor_below;
 
   assign magnitude_length = bit_length(64'(magnitude_all));
-  assign reduce_complete = reduce_step == 5'd19;
+  assign reduce_complete = reduce_step == 5'd21;
   assign reciprocal_start = stage == STAGE_REDUCE & reduce_complete & !det_low_next;
 
   always_ff @(posedge gated_clk) begin
@@ -866,20 +891,22 @@ module tracker #(
                            | magnitude_bits(g12_re_next) | magnitude_bits(g12_im_next);
         end
         5'd8: reduce_shift <= magnitude_length > 7'd15 ? 5'(magnitude_length - 7'd15) : 5'd0;
-        5'd9: begin
-          h11_next <= 16'($signed(g11_next) >>> reduce_shift);
-          h22_next <= 16'($signed(g22_next) >>> reduce_shift);
-          h12_re_next <= 16'($signed(g12_re_next) >>> reduce_shift);
-          h12_im_next <= 16'($signed(g12_im_next) >>> reduce_shift);
+        5'd10: begin
+          h11_next <= shifted_re[15:0];
+          h22_next <= shifted_im[15:0];
         end
-        5'd17: begin
-          floor_value <= 32'($signed(product_value) >>> update_floor);
+        5'd11: begin
+          h12_re_next <= shifted_re[15:0];
+          h12_im_next <= shifted_im[15:0];
+        end
+        5'd18: begin
           determinant_length <= bit_length(64'(determinant[31:0]));
           determinant_positive <= !determinant[32] & (|determinant[31:0]);
         end
-        5'd18: begin
+        5'd19: floor_value <= shifted_re[31:0];
+        5'd20: begin
           det_low_next <= !determinant_positive | floor_below;
-          mantissa <= 16'((determinant[31:0] << (7'd32 - determinant_length)) >> 16);
+          mantissa <= shifted_im[15:0];
           basis_shift <= determinant_length + 7'(reduce_shift) - 7'd1;
         end
         default: ;
@@ -932,6 +959,8 @@ module tracker #(
   logic [31:0] operand_a_re;
   logic [31:0] operand_a_im;
   logic        second_pass;
+  logic [1:0]  set_fresh;
+  logic        gain_fresh;
   logic [16:0] multiplier_first;
   logic [16:0] multiplier_second;
   logic        flip_first;
@@ -996,7 +1025,7 @@ module tracker #(
       next_b_re = 17'($signed(published_data[15:0]));
       next_b_im = 17'($signed(published_data[31:16]));
       next_signs = issue_stage[2].conjugate ? SIGNS_CONJUGATE_A : SIGNS_PLAIN;
-      next_control.addend = ADDEND_ACCUMULATOR;
+      next_control.addend = set_fresh[issue_stage[2].set] ? ADDEND_ZERO : ADDEND_ACCUMULATOR;
       next_control.accumulate = 1'b1;
       next_control.target = {1'b0, issue_stage[2].set, 1'b0};
     end else if (issue_stage[2].kind == ISSUE_BASIS_ROW) begin
@@ -1007,7 +1036,7 @@ module tracker #(
       next_b_im = 17'($signed(published_data[31:16]));
       next_signs = SIGNS_CONJUGATE_B;
       next_control.two_pass = 1'b0;
-      next_control.addend = ADDEND_ACCUMULATOR;
+      next_control.addend = gain_fresh ? ADDEND_ZERO : ADDEND_ACCUMULATOR;
       next_control.accumulate = 1'b1;
       next_control.target = 3'd4;
     end else if (issue_stage[2].kind == ISSUE_FIRST_SUM || issue_stage[2].kind == ISSUE_SECOND_SUM) begin
@@ -1027,7 +1056,7 @@ module tracker #(
       next_b_im = 17'($signed(second_weight[31:16]));
       next_signs = SIGNS_CONJUGATE_B;
       next_control.two_pass = 1'b0;
-      next_control.addend = ADDEND_ACCUMULATOR;
+      next_control.addend = gain_fresh ? ADDEND_ZERO : ADDEND_ACCUMULATOR;
       next_control.accumulate = 1'b1;
       next_control.target = 3'd5;
     end else if (issue_stage[4].kind == ISSUE_GATHER) begin
@@ -1036,7 +1065,7 @@ module tracker #(
       next_b_re = 17'($signed(second_weight[15:0]));
       next_b_im = 17'($signed(second_weight[31:16]));
       next_signs = issue_stage[4].conjugate ? SIGNS_CONJUGATE_A : SIGNS_PLAIN;
-      next_control.addend = ADDEND_ACCUMULATOR;
+      next_control.addend = set_fresh[issue_stage[4].set] ? ADDEND_ZERO : ADDEND_ACCUMULATOR;
       next_control.accumulate = 1'b1;
       next_control.target = {1'b0, issue_stage[4].set, 1'b1};
       next_control.count = 1'b1;
@@ -1047,7 +1076,7 @@ module tracker #(
       next_b_re = 17'($signed(first_weight[15:0]));
       next_b_im = 17'($signed(first_weight[31:16]));
       next_signs = SIGNS_CONJUGATE_B;
-      next_control.addend = ADDEND_ACCUMULATOR;
+      next_control.addend = gain_fresh ? ADDEND_ZERO : ADDEND_ACCUMULATOR;
       next_control.accumulate = 1'b1;
       next_control.target = 3'd6;
     end else if (stage == STAGE_REDUCE) begin
@@ -1060,13 +1089,13 @@ module tracker #(
           next_control.addend = reduce_step == 5'd0 ? ADDEND_GAIN_DIAGONAL : ADDEND_GAIN_CROSS;
           next_control.result = reduce_step == 5'd0 ? RESULT_GAIN_DIAGONAL : RESULT_GAIN_CROSS;
         end
-        5'd11: begin
+        5'd12: begin
           next_a_re = 32'($signed(h11_next));
           next_b_re = 17'($signed(h22_next));
           next_control.two_pass = 1'b0;
           next_control.result = RESULT_PRODUCT;
         end
-        5'd13: begin
+        5'd14: begin
           // The product h11 h22 is in the result register when this one adds
           next_a_re = 32'($signed(h12_re_next));
           next_a_im = 32'($signed(h12_im_next));
@@ -1194,7 +1223,8 @@ module tracker #(
   end
 
   // ---------------------------------------------------------------------------
-  // Shared shifter: Tn = T >>> (14 + E') and the basis scaling of num
+  // Shared shifter: Tn = T >>> (14 + E'), h, the floor, the mantissa of det
+  // and the scaling of num1 and num2
 
   logic [ACCUMULATOR-1:0] accumulator_re [7];
   logic [ACCUMULATOR-1:0] accumulator_im [5];
@@ -1204,10 +1234,20 @@ module tracker #(
     return target == 3'd6 ? 3'd4 : {1'b0, target[1:0]};
   endfunction
 
-  // Register the shift amount, it fans out to every bit of the shifters
+  // Register the shift amount, it fans out to every bit of the shifters.
+  // The reduction places its 32-bit values at bit 36 and shifts them by
+  // 36 + sg (h), 36 + F (floor) and n + 20 (mantissa of det).
   always_ff @(posedge gated_clk) begin
     if (stage == STAGE_GATHER) shift_amount <= 7'd28 + 7'(exponent_next);
     if (stage == STAGE_RECIPROCAL) shift_amount <= basis_shift;
+    if (stage == STAGE_REDUCE) begin
+      case (reduce_step)
+        5'd9: shift_amount <= 7'd36 + 7'(reduce_shift);
+        5'd18: shift_amount <= 7'd36 + 7'(update_floor);
+        5'd19: shift_amount <= determinant_length + 7'd20;
+        default: ;
+      endcase
+    end
   end
 
   // Select the source two cycles ahead of the result: num2 of the basis,
@@ -1223,8 +1263,19 @@ module tracker #(
   end
 
   always_ff @(posedge gated_clk) begin
-    shift_source_re <= {accumulator_re[shift_index], 14'd0};
-    shift_source_im <= {accumulator_im[shift_index], 14'd0};
+    if (stage != STAGE_REDUCE) begin
+      shift_source_re <= {accumulator_re[shift_index], 14'd0};
+      shift_source_im <= {accumulator_im[shift_index], 14'd0};
+    end else if (reduce_step == 5'd9) begin
+      shift_source_re <= {g11_next, 36'd0};
+      shift_source_im <= {g22_next, 36'd0};
+    end else if (reduce_step == 5'd10) begin
+      shift_source_re <= {g12_re_next, 36'd0};
+      shift_source_im <= {g12_im_next, 36'd0};
+    end else if (reduce_step == 5'd18) begin
+      shift_source_re <= {product_value, 36'd0};
+      shift_source_im <= {determinant[31:0], 36'd0};
+    end
   end
 
   assign shifted_re = SHIFTED'($signed(shift_source_re) >>> shift_amount);
@@ -1405,23 +1456,25 @@ module tracker #(
 
   always_ff @(posedge gated_clk) begin
     result_value <= total;
+    if (control_tree.valid && control_tree.accumulate) begin
+      if (control_tree.pass) begin
+        accumulator_im[imaginary_index(control_tree.target)] <= total[ACCUMULATOR-1:0];
+      end else begin
+        accumulator_re[control_tree.target] <= total[ACCUMULATOR-1:0];
+      end
+    end
+  end
+
+  // The first products of a row and of the update load their accumulators
+  // instead of adding, so the accumulators are never cleared
+  always_ff @(posedge gated_clk) begin
     if (stage == STAGE_SETUP) begin
-      for (int index = 0; index < 7; index++) accumulator_re[index] <= '0;
-      for (int index = 0; index < 5; index++) accumulator_im[index] <= '0;
+      set_fresh <= 2'b11;
+      gain_fresh <= 1'b1;
     end else begin
-      if (release_set) begin
-        accumulator_re[{1'b0, finish_set, 1'b0}] <= '0;
-        accumulator_re[{1'b0, finish_set, 1'b1}] <= '0;
-        accumulator_im[{1'b0, finish_set, 1'b0}] <= '0;
-        accumulator_im[{1'b0, finish_set, 1'b1}] <= '0;
-      end
-      if (control_tree.valid && control_tree.accumulate) begin
-        if (control_tree.pass) begin
-          accumulator_im[imaginary_index(control_tree.target)] <= total[ACCUMULATOR-1:0];
-        end else begin
-          accumulator_re[control_tree.target] <= total[ACCUMULATOR-1:0];
-        end
-      end
+      if (issue_stage[4].kind == ISSUE_GATHER) set_fresh[issue_stage[4].set] <= 1'b0;
+      if (release_set) set_fresh[finish_set] <= 1'b1;
+      if (issue_stage[4].kind == ISSUE_BASIS_ROW) gain_fresh <= 1'b0;
     end
   end
 
