@@ -40,7 +40,11 @@ SCHEDULE = [
     ("two", 1.0, 0xE000, 16, 0, 0),
 ]
 
-SLOT_CYCLES = {2: 72, 3: 50}
+
+def block_cycles(lanes):
+    # 64 slots of ENTRIES / L + 4 cycles, one in L a cycle longer when L does not divide ENTRIES
+    return model.SNAPSHOTS_PER_BLOCK * (model.ENTRIES // lanes + 4) + \
+        model.SNAPSHOTS_PER_BLOCK * (model.ENTRIES % lanes) // lanes
 
 
 def steering(angle):
@@ -90,7 +94,6 @@ def image(W, C):
 
 def write_tracker(out, seed, lanes):
     rng = random.Random(seed)
-    slot = SLOT_CYCLES[lanes]
     state = model.TrackerState.initial()
     blocks = []
     entries = []
@@ -109,7 +112,7 @@ def write_tracker(out, seed, lanes):
         publish = pending is not None and not late
         if publish:
             state = pending.published_state()
-        cycles = period if period != 0 else model.SNAPSHOTS_PER_BLOCK * slot
+        cycles = period if period != 0 else block_cycles(lanes)
         blocks.append((cycles << 96) | (mode << 92) | (beta << 76) | (floor << 71) | (D << 41)
                       | (int(late) << 40) | (int(publish) << 39))
         pending = model.tracker_update(state, R, D, beta, floor)

@@ -5,7 +5,10 @@ module tracker_tb;
   parameter int LANES = 2;
 
   localparam int ENTRIES = 136;
-  localparam int SLOT = (ENTRIES + LANES - 1) / LANES + 4;
+  // Slots of ENTRIES / LANES + 4 cycles, one in LANES a cycle longer when
+  // the entries do not divide evenly, as the covariance unit runs them
+  localparam int SLOT = ENTRIES / LANES + 4;
+  localparam int REMAINDER = ENTRIES % LANES;
   localparam int BLOCKS = 14;
   localparam int WORDS = 48;
   localparam int LATENCY = 4;
@@ -113,6 +116,8 @@ module tracker_tb;
   int          store_block = 0;
   logic        every_cycle = 1'b0;
   int          slot_counter = 0;
+  int          slot_fraction = 0;
+  int          slot_length = SLOT;
   logic [LANES-1:0] delay_valid [LATENCY];
   logic [63:0] delay_data [LATENCY][LANES];
   int          returns = 0;
@@ -128,7 +133,18 @@ module tracker_tb;
   end
 
   always_ff @(posedge clk) begin
-    slot_counter <= slot_counter == SLOT - 1 ? 0 : slot_counter + 1;
+    if (slot_counter == slot_length - 1) begin
+      slot_counter <= 0;
+      if (slot_fraction + REMAINDER >= LANES) begin
+        slot_fraction <= slot_fraction + REMAINDER - LANES;
+        slot_length <= SLOT + 1;
+      end else begin
+        slot_fraction <= slot_fraction + REMAINDER;
+        slot_length <= SLOT;
+      end
+    end else begin
+      slot_counter <= slot_counter + 1;
+    end
     for (int stage = LATENCY - 1; stage > 0; stage--) begin
       delay_valid[stage] <= delay_valid[stage-1];
       delay_data[stage] <= delay_data[stage-1];
@@ -340,12 +356,14 @@ module tracker_tb;
       end
       if (block > 0 && finish_tick >= 0) begin
         int cycles;
+        int slot;
         cycles = finish_tick - boundary_tick;
-        $display("  update %0d: gather %0d cycles, finished after %0d cycles, in slot %0d of %0d-cycle slots (%s grants)",
-                 block - 1, gather_tick - boundary_tick, cycles, cycles / SLOT, SLOT,
+        slot = cycles * LANES / (ENTRIES + 4 * LANES);
+        $display("  update %0d: gather %0d cycles, finished after %0d cycles, in slot %0d (%s grants)",
+                 block - 1, gather_tick - boundary_tick, cycles, slot,
                  blocks[block-1][92] ? "every-cycle" : "spare-cycle");
-        if (!blocks[block-1][92] && cycles / SLOT > worst_slots) worst_slots = cycles / SLOT;
-        if (cycles / SLOT >= 64) error("update did not finish within 64 slots");
+        if (!blocks[block-1][92] && slot > worst_slots) worst_slots = slot;
+        if (slot >= 64) error("update did not finish within 64 slots");
       end
       boundary(block);
       if (info[39]) begin
@@ -361,7 +379,7 @@ module tracker_tb;
     end
 
     // Publish the last update
-    wait_ticks(64 * SLOT - 200);
+    wait_ticks(64 * (SLOT + 1) - 300);
     block_end = 1'b1;
     dmax = 30'd1000;
     beta = 16'hE000;
@@ -399,7 +417,7 @@ module tracker_tb;
     floor_shift = 5'd16;
     tick();
     block_end = 1'b0;
-    wait_ticks(64 * SLOT);
+    wait_ticks(64 * (SLOT + 1));
     block_end = 1'b1;
     tick();
     block_end = 1'b0;
