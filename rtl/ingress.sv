@@ -289,12 +289,16 @@ module ingress (
   end
 
   // Data registers
+  // Each beat slot is written through a constant offset. A variable offset
+  // is read by Yosys as a shift by a negative amount, and Verilator returns
+  // zero for the partly out-of-range select that stands for it in the netlist.
   logic [287:0] assembly;
 
   always_ff @(posedge data_clk) begin
     if (fifo_read) head <= entry_data[read_pointer[2:0]];
-    if (head_snapshot && !head_tlast && beat_count < 3'd3 && !link_request_sync)
-      assembly[96 * beat_count[1:0] +: 96] <= head_tdata;
+    if (head_snapshot && !head_tlast && !link_request_sync)
+      for (int part = 0; part < 3; part++)
+        if (beat_count == 3'(part)) assembly[96 * part +: 96] <= head_tdata;
     if (hold_load) snapshot_data <= {head_tdata, assembly};
   end
 
