@@ -73,7 +73,8 @@
       "+test=backpressure",
       "+test=stream",
       "+test=resets",
-      "+test=link_reset"
+      "+test=link_reset",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -48,6 +48,10 @@ module modbury_sst_tb;
   localparam int SNAPSHOTS_PER_BLOCK = 64;
   localparam int SLOT_CYCLES = 72;
 
+  // Link reopening in test mode, in clk edges after the reset release
+  localparam int TEST_MODE_REOPEN_EDGES = 12;
+  localparam int TEST_MODE_LINK_EDGES = 7;
+
   localparam int STIM_WORDS = 32768;
   localparam int EXPECT_WORDS = 8192;
 
@@ -100,6 +104,7 @@ module modbury_sst_tb;
   real desp_period = 12.5;
   real desp_phase = 2.918;
   real desp_shift = 0.0;
+  bit desp_stopped = 1'b0;
   real clk_edge_last = 0.0;
   real clk_edge_next = 0.0;
   real desp_edge_last = 0.0;
@@ -123,7 +128,7 @@ module modbury_sst_tb;
     desp_edge_next = desp_phase;
     #((desp_phase) * 1ns);
     forever begin
-      desp_clk = 1'b1;
+      desp_clk = !desp_stopped;
       desp_edge_last = now_ns();
       desp_edge_next = now_ns() + desp_period / 2.0;
       #((desp_period / 2.0) * 1ns);
@@ -138,6 +143,7 @@ module modbury_sst_tb;
   // Design under test
   logic rst_n = 1'b1;
   logic desp_rst_n = 1'b1;
+  logic test_mode = 1'b0;
   logic [95:0] s_axis_tdata = '0;
   logic s_axis_tuser = 1'b0;
   logic s_axis_tlast = 1'b0;
@@ -169,7 +175,7 @@ module modbury_sst_tb;
     .m_axis_tready(m_axis_tready),
     .soft_in(soft_in),
     .soft_out(soft_out),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(8'h00),
     .scan_out(scan_out)
@@ -1401,6 +1407,125 @@ module modbury_sst_tb;
     link_reset_sweep(30);
   endtask
 
+  // Beats in test mode, where the write side runs on clk
+  task automatic send_beat_on_clk(input logic tuser, input logic tlast, input logic [95:0] tdata,
+                                  output bit taken);
+    logic ready;
+    taken = 1'b0;
+    @(negedge clk);
+    s_axis_tvalid = 1'b1;
+    s_axis_tuser = tuser;
+    s_axis_tlast = tlast;
+    s_axis_tdata = tdata;
+    for (int waited = 0; waited < 100 && !taken; waited++) begin
+      ready = s_axis_tready;
+      @(posedge clk);
+      if (ready === 1'b1 && rst_n && desp_rst_n) taken = 1'b1;
+      else @(negedge clk);
+    end
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
+  endtask
+
+  task automatic check_register_on_clk(input string name, input logic [23:0] address,
+                                       input logic [63:0] expected);
+    logic [63:0] value;
+    bit taken;
+    answers_pending++;
+    send_beat_on_clk(1'b1, 1'b0, config_data(OP_READ, address, 64'h0), taken);
+    if (!taken) begin
+      answers_pending--;
+      fail($sformatf("read of %s not taken in test mode", name));
+      return;
+    end
+    wait_answer(name, value);
+    check_value(name, value, expected);
+  endtask
+
+  // Rising clk edges from now until s_axis_tready is 1
+  task automatic count_link_reopen(input string what, output int edges);
+    edges = 0;
+    while (s_axis_tready !== 1'b1 && edges < 100) begin
+      @(posedge clk);
+      edges++;
+      #(0.1 * 1ns);
+    end
+    if (s_axis_tready !== 1'b1) fail($sformatf("s_axis_tready stayed low after the %s", what));
+    note($sformatf("link open %0d clk edges after the %s", edges, what));
+  endtask
+
+  // Test scan_mode: with test_mode = 1 the write side runs on clk and both
+  // resets reach their flops straight from the pins
+  task automatic test_scan_mode();
+    bit taken;
+    int edges;
+    watchdog_ns = 100.0e3;
+    start_up(1'b0);
+    check_register("ID in functional mode", REG_ID, ID_VALUE);
+
+    // Enter test mode under both resets and stop desp_clk, which is unused now
+    off_edge();
+    rst_n = 1'b0;
+    desp_rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    test_mode = 1'b1;
+    desp_stopped = 1'b1;
+    repeat (3) @(negedge clk);
+    #(1.3 * 1ns);
+    rst_n = 1'b1;
+    desp_rst_n = 1'b1;
+    count_link_reopen("release of both resets in test mode", edges);
+    if (edges > TEST_MODE_REOPEN_EDGES)
+      fail($sformatf("link opened %0d edges after the reset release in test mode, limit %0d",
+                     edges, TEST_MODE_REOPEN_EDGES));
+
+    // The ingress works on clk alone
+    send_beat_on_clk(1'b1, 1'b0, config_data(OP_WRITE, REG_BETA, 64'h5151), taken);
+    if (!taken) fail("write not taken in test mode");
+    check_register_on_clk("BETA written in test mode", REG_BETA, 64'h5151);
+
+    // A link reset held past the handshake: the acknowledgement is already
+    // up at release, so with the reset passed straight through the request
+    // falls at the first edge. The core then withdraws the acknowledgement
+    // through its two-stage synchronizer and one register, and the write side
+    // sees that through its own two stages and registers tready.
+    for (int k = 0; k < 3; k++) begin
+      @(negedge clk);
+      #((0.9 + k * 1.1) * 1ns);
+      desp_rst_n = 1'b0;
+      #(0.1 * 1ns);
+      if (s_axis_tready !== 1'b0) fail("s_axis_tready did not fall with desp_rst_n in test mode");
+      repeat (8 + 4 * k) @(negedge clk);
+      #((1.7 + k * 0.6) * 1ns);
+      desp_rst_n = 1'b1;
+      count_link_reopen("link reset in test mode", edges);
+      if (edges > TEST_MODE_LINK_EDGES)
+        fail($sformatf("link opened %0d edges after the link reset in test mode, limit %0d",
+                       edges, TEST_MODE_LINK_EDGES));
+      send_beat_on_clk(1'b1, 1'b0, config_data(OP_WRITE, REG_FLOOR, 64'(3 + k)), taken);
+      if (!taken) fail("write not taken after the link reset in test mode");
+      check_register_on_clk("FLOOR after the link reset in test mode", REG_FLOOR, 64'(3 + k));
+    end
+    check_register_on_clk("BETA kept over the link resets", REG_BETA, 64'h5151);
+
+    // Back to functional use under both resets
+    off_edge();
+    rst_n = 1'b0;
+    desp_rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    test_mode = 1'b0;
+    desp_stopped = 1'b0;
+    repeat (4) @(negedge desp_clk);
+    pulse_core_reset(1.1, 2);
+    off_edge();
+    desp_rst_n = 1'b1;
+    wait_link_ready("return to functional mode");
+    check_register("BETA after the return to functional mode", REG_BETA, BETA_RESET);
+    write_register(REG_BETA, 64'h6262);
+    check_register("BETA written in functional mode", REG_BETA, 64'h6262);
+    check_drops(16'd0, 16'd0, 16'd0, 16'd0);
+  endtask
+
   // Test sequencer
   initial begin
     string name;
@@ -1421,6 +1546,7 @@ module modbury_sst_tb;
       "stream": test_stream();
       "resets": test_resets();
       "link_reset": test_link_reset();
+      "scan_mode": test_scan_mode();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     repeat (100) @(posedge clk);
