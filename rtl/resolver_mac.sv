@@ -52,8 +52,17 @@ module resolver_mac (
 
   logic             final_valid;
   logic             final_column;
+  logic [WIDTH-1:0] final_sum_re;
+  logic [WIDTH-1:0] final_carry_re;
+  logic [WIDTH-1:0] final_sum_im;
+  logic [WIDTH-1:0] final_carry_im;
   logic [WIDTH-1:0] total_re;
   logic [WIDTH-1:0] total_im;
+
+  logic             result_valid;
+  logic             result_column;
+  logic [WIDTH-1:0] result_re;
+  logic [WIDTH-1:0] result_im;
 
   // Booth radix-4 digit k of a, times w, negated when the digit is negative
   // or flip is set; bit 0 of the triple is the bit below the digit
@@ -162,11 +171,22 @@ module resolver_mac (
     end
   end
 
+  // Copy the finished column out of the accumulator as it is written, so
+  // that the adder inputs need no column select
+  always_ff @(posedge clk) begin
+    if (valid && last) begin
+      final_sum_re <= next_sum_re;
+      final_carry_re <= next_carry_re;
+      final_sum_im <= next_sum_im;
+      final_carry_im <= next_carry_im;
+    end
+  end
+
   // Resolve the finished column
   /* verilator lint_off PINCONNECTEMPTY */
   resolver_adder #(.WIDTH(WIDTH)) u_total_re (
-    .a         (sum_re[final_column]),
-    .b         (carry_re[final_column]),
+    .a         (final_sum_re),
+    .b         (final_carry_re),
     .carry_in  (1'b0),
     .sum       (total_re),
     .carry_out ()
@@ -175,13 +195,33 @@ module resolver_mac (
 
   /* verilator lint_off PINCONNECTEMPTY */
   resolver_adder #(.WIDTH(WIDTH)) u_total_im (
-    .a         (sum_im[final_column]),
-    .b         (carry_im[final_column]),
+    .a         (final_sum_im),
+    .b         (final_carry_im),
     .carry_in  (1'b0),
     .sum       (total_im),
     .carry_out ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // Register the resolved column ahead of scaling
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+      result_column <= 1'b0;
+    end else if (flush) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= final_valid;
+      if (final_valid) result_column <= final_column;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (final_valid) begin
+      result_re <= total_re;
+      result_im <= total_im;
+    end
+  end
 
   // Scale by 2^-9 and saturate to 16 bits
   function automatic logic [15:0] scale(input logic [WIDTH-1:0] p);
@@ -190,13 +230,13 @@ module resolver_mac (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (final_valid && !final_column) begin
-      q1_re <= scale(total_re);
-      q1_im <= scale(total_im);
+    if (result_valid && !result_column) begin
+      q1_re <= scale(result_re);
+      q1_im <= scale(result_im);
     end
-    if (final_valid && final_column) begin
-      q2_re <= scale(total_re);
-      q2_im <= scale(total_im);
+    if (result_valid && result_column) begin
+      q2_re <= scale(result_re);
+      q2_im <= scale(result_im);
     end
   end
 
@@ -204,7 +244,7 @@ module resolver_mac (
     if (!rst_n) begin
       done <= 1'b0;
     end else begin
-      done <= final_valid & final_column & ~flush;
+      done <= result_valid & result_column & ~flush;
     end
   end
 
