@@ -18,7 +18,7 @@ SETTINGS := flow/settings.tcl flow/common.tcl
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: synth floorplan scan pdn place check-place early ci signoff-ci FORCE
+.PHONY: synth floorplan scan pdn place check-place check-place-fault early ci signoff-ci FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -91,8 +91,16 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/image.tcl
 	$(call run_stage,image,STAGE=place RESOLUTION=4 QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/image.tcl)
 
 # Checks of the placed design
-check-place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/timing_func.summary $(FLOW_DIR)/timing_mbist.summary $(FLOW_DIR)/place.png
+check-place: $(FLOW_DIR)/place.odb
 	PLACED_ODB=$(FLOW_DIR)/place.odb $(OPENROAD_RUN) scripts/check_placement.tcl
+
+# Show that the check fails on a flipped macro
+check-place-fault: $(FLOW_DIR)/place.odb
+	@if PLACED_ODB=$(FLOW_DIR)/place.odb FAULT=flip_macro $(OPENROAD_RUN) scripts/check_placement.tcl; then \
+	  echo "the placement check passed a flipped macro"; exit 1; \
+	else \
+	  echo "the placement check failed on a flipped macro, as it must"; \
+	fi
 
 early: $(FLOW_DIR)/place.odb
 	$(SIGNOFF) run signoff/modbury_sst.toml --early $(FLOW_DIR)/place.odb --out $(FLOW_DIR)/signoff-early
@@ -100,4 +108,4 @@ early: $(FLOW_DIR)/place.odb
 signoff-ci:
 	$(SIGNOFF) run signoff/modbury_sst.toml --only lock,design,bench --out $(FLOW_DIR)/signoff-ci
 
-ci: signoff-ci place early check-place
+ci: signoff-ci place early check-place check-place-fault

@@ -5,13 +5,14 @@ source flow/common.tcl
 
 open_stage pdn
 set block [ord::get_db_block]
+set_dont_use $dont_use_cells
 read_mode func
 set_wire_parasitics
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # Place globally
-# Timing-driven placement stays off while scan flops are in the netlist,
-# because it fails on this kit with them.
+# Timing-driven placement stays off, because its buffering stops with
+# RSZ-2008 on this netlist.
 set options [list -density $place_density]
 if {$timing_driven} {
   lappend options -timing_driven
@@ -35,6 +36,13 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize
+detailed_placement
+
+# Repair setup on the worst paths
+# Repairing every violating endpoint left more negative slack after
+# legalization than repairing the worst alone, so the share is a setting.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns $setup_repair_share
 detailed_placement
 optimize_mirroring
 check_placement -verbose

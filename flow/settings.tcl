@@ -91,6 +91,7 @@ set macro_strap_pitch 20.0
 # Placement
 set place_density 0.62
 set timing_driven 0
+set setup_repair_share 0
 
 # Wire parasitics before routing, per micron, correlated to extraction on the kit
 set signal_wire_rc {2.07259e-03 1.73072e-04}

@@ -257,6 +257,37 @@ foreach net_name {VDD VSS} {
 item taps [expr {[llength $wrong] ? "FAIL" : "PASS"}] \
   [expr {[llength $wrong] ? [join $wrong "; "] : "a VDD and a VSS pin at each of the five tap points"}]
 
+# Drop analysis sources at the tap pins
+# The sign-off configuration names the feed points by coordinate, so they
+# must follow the outline whenever it changes.
+set text [read [open signoff/modbury_sst.toml]]
+set wrong {}
+foreach net_name {VDD VSS} {
+  set pins {}
+  foreach bpin [[$block findBTerm $net_name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend pins [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  if {![regexp "sources\\.$net_name = \\\[(\[^\\n\]*)\\\]\\n" $text -> list]} {
+    lappend wrong "no sources for $net_name"
+    continue
+  }
+  set sources [regexp -all -inline {\["TopMetal1", ([\d.]+), ([\d.]+)\]} $list]
+  if {[llength $sources] / 3 != [llength $pins]} {
+    lappend wrong "[expr {[llength $sources] / 3}] $net_name sources for [llength $pins] pins"
+  }
+  foreach {all x y} $sources {
+    set near 0
+    foreach pin $pins {
+      if {abs([lindex $pin 0] - $x) < 0.5 && abs([lindex $pin 1] - $y) < 0.5} { set near 1 }
+    }
+    if {!$near} { lappend wrong "$net_name source ($x, $y) is on no pin" }
+  }
+}
+item sources [expr {[llength $wrong] ? "FAIL" : "PASS"}] \
+  [expr {[llength $wrong] ? [join $wrong "; "] : "the drop analysis feeds each rail at its five tap pins"}]
+
 # Routing layers in the flow settings
 set tech [ord::get_db_tech]
 set allowed {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}

@@ -73,5 +73,5 @@ reason = "scan flops replace the flops before the power grid, and the eight chai
 
 # Supply taps on the east-west centreline
 [power]
-sources.VDD = [["TopMetal1", 243.96, 909.09], ["TopMetal1", 749.88, 909.09], ["TopMetal1", 1255.80, 909.09], ["TopMetal1", 1761.72, 909.09], ["TopMetal1", 2267.64, 909.09]]
-sources.VSS = [["TopMetal1", 261.96, 909.09], ["TopMetal1", 767.88, 909.09], ["TopMetal1", 1273.80, 909.09], ["TopMetal1", 1779.72, 909.09], ["TopMetal1", 2285.64, 909.09]]
+sources.VDD = [["TopMetal1", 250.20, 929.88], ["TopMetal1", 768.60, 929.88], ["TopMetal1", 1287.00, 929.88], ["TopMetal1", 1805.40, 929.88], ["TopMetal1", 2323.80, 929.88]]
+sources.VSS = [["TopMetal1", 268.20, 929.88], ["TopMetal1", 786.60, 929.88], ["TopMetal1", 1305.00, 929.88], ["TopMetal1", 1823.40, 929.88], ["TopMetal1", 2341.80, 929.88]]
