@@ -292,6 +292,39 @@ module tracker #(
   localparam logic [3:0] SIGNS_NEGATIVE_CONJUGATE_B = 4'b1101;
   localparam logic [3:0] SIGNS_NEGATIVE = 4'b1011;
 
+  // One-hot addend selects
+  localparam int SELECT_RE = 0;
+  localparam int SELECT_IM = 7;
+  localparam int SELECT_FIRST_TN_RE = 12;
+  localparam int SELECT_FIRST_TN_IM = 13;
+  localparam int SELECT_SECOND_TN_RE = 14;
+  localparam int SELECT_SECOND_TN_IM = 15;
+  localparam int SELECT_G11 = 16;
+  localparam int SELECT_G22 = 17;
+  localparam int SELECT_G12_RE = 18;
+  localparam int SELECT_G12_IM = 19;
+  localparam int SELECT_RESULT = 20;
+  localparam int SELECTS = 21;
+
+  // Imaginary parts exist for the gather sets (targets 0 to 3) and A12 (6)
+  function automatic logic [SELECTS-1:0] addend_decode(control_t control);
+    logic [SELECTS-1:0] select;
+    select = '0;
+    case (control.addend)
+      ADDEND_ACCUMULATOR: begin
+        if (control.pass) select[SELECT_IM + (control.target == 3'd6 ? 4 : int'(control.target[1:0]))] = 1'b1;
+        else if (control.target != 3'd7) select[SELECT_RE + int'(control.target)] = 1'b1;
+      end
+      ADDEND_FIRST_TN: select[control.pass ? SELECT_FIRST_TN_IM : SELECT_FIRST_TN_RE] = 1'b1;
+      ADDEND_SECOND_TN: select[control.pass ? SELECT_SECOND_TN_IM : SELECT_SECOND_TN_RE] = 1'b1;
+      ADDEND_GAIN_DIAGONAL: select[control.pass ? SELECT_G22 : SELECT_G11] = 1'b1;
+      ADDEND_GAIN_CROSS: select[control.pass ? SELECT_G12_IM : SELECT_G12_RE] = 1'b1;
+      ADDEND_RESULT: select[SELECT_RESULT] = 1'b1;
+      default: ;
+    endcase
+    return select;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Free-running control
 
@@ -1167,6 +1200,9 @@ module tracker #(
     end
   end
 
+  control_t             operand_next;
+  logic [SELECTS-1:0]   addend_select;
+
   assign second_pass = !load & control_operand.valid & control_operand.two_pass & !control_operand.pass;
 
   always_ff @(posedge gated_clk) begin
@@ -1200,25 +1236,33 @@ module tracker #(
     scaled_im <= saturate24(shifted_im);
   end
 
+  always_comb begin
+    if (load) begin
+      operand_next = next_control;
+    end else if (second_pass) begin
+      operand_next = control_operand;
+      operand_next.pass = 1'b1;
+    end else begin
+      operand_next = '0;
+    end
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       control_operand <= '0;
       control_tree <= '0;
       control_result <= '0;
+      addend_select <= '0;
     end else if (abort) begin
       control_operand <= '0;
       control_tree <= '0;
       control_result <= '0;
+      addend_select <= '0;
     end else begin
-      if (load) begin
-        control_operand <= next_control;
-      end else if (second_pass) begin
-        control_operand.pass <= 1'b1;
-      end else begin
-        control_operand <= '0;
-      end
+      control_operand <= operand_next;
       control_tree <= control_operand;
       control_result <= control_tree;
+      addend_select <= addend_decode(operand_next);
     end
   end
 
@@ -1370,27 +1414,32 @@ module tracker #(
   assign tree_sum = tree[LEVELS][0];
   assign tree_carry = tree[LEVELS][1];
 
-  // Select the addend of this pass while the tree reduces
+  // Select the addend of this pass while the tree reduces. The one-hot
+  // select is decoded with the operand control, because a mux indexed by the
+  // target field put its high fanout in series with the whole mux.
+  logic [SUM-1:0] addend_source [SELECTS];
+
+  for (genvar index = 0; index < 7; index++) begin : g_addend_re
+    assign addend_source[SELECT_RE+index] = SUM'($signed(accumulator_re[index]));
+  end
+  for (genvar index = 0; index < 5; index++) begin : g_addend_im
+    assign addend_source[SELECT_IM+index] = SUM'($signed(accumulator_im[index]));
+  end
+  assign addend_source[SELECT_FIRST_TN_RE] = {first_tn_re, 16'd0};
+  assign addend_source[SELECT_FIRST_TN_IM] = {first_tn_im, 16'd0};
+  assign addend_source[SELECT_SECOND_TN_RE] = {second_tn_re, 16'd0};
+  assign addend_source[SELECT_SECOND_TN_IM] = {second_tn_im, 16'd0};
+  assign addend_source[SELECT_G11] = {accumulator_re[4][ACCUMULATOR-1:14], 16'd0};
+  assign addend_source[SELECT_G22] = {accumulator_re[5][ACCUMULATOR-1:14], 16'd0};
+  assign addend_source[SELECT_G12_RE] = {accumulator_re[6][ACCUMULATOR-1:14], 16'd0};
+  assign addend_source[SELECT_G12_IM] = {accumulator_im[4][ACCUMULATOR-1:14], 16'd0};
+  assign addend_source[SELECT_RESULT] = result_value;
+
   always_comb begin
-    case (control_operand.addend)
-      ADDEND_ACCUMULATOR: begin
-        addend_next = control_operand.pass
-            ? SUM'($signed(accumulator_im[imaginary_index(control_operand.target)]))
-            : SUM'($signed(accumulator_re[control_operand.target]));
-      end
-      ADDEND_FIRST_TN: addend_next = {control_operand.pass ? first_tn_im : first_tn_re, 16'd0};
-      ADDEND_SECOND_TN: addend_next = {control_operand.pass ? second_tn_im : second_tn_re, 16'd0};
-      ADDEND_GAIN_DIAGONAL: begin
-        addend_next = {control_operand.pass ? accumulator_re[5][ACCUMULATOR-1:14]
-                                            : accumulator_re[4][ACCUMULATOR-1:14], 16'd0};
-      end
-      ADDEND_GAIN_CROSS: begin
-        addend_next = {control_operand.pass ? accumulator_im[4][ACCUMULATOR-1:14]
-                                            : accumulator_re[6][ACCUMULATOR-1:14], 16'd0};
-      end
-      ADDEND_RESULT: addend_next = result_value;
-      default: addend_next = '0;
-    endcase
+    addend_next = '0;
+    for (int index = 0; index < SELECTS; index++) begin
+      addend_next = addend_next | (addend_source[index] & {SUM{addend_select[index]}});
+    end
   end
 
   always_ff @(posedge gated_clk) begin
