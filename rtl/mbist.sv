@@ -36,8 +36,8 @@ module mbist (
   logic [2:0] element;
   logic       second_op;
   logic [7:0] index;
-  logic [1:0] compare_pipe;
-  logic [1:0] expect_pipe;
+  logic       compare_pipe;
+  logic       expect_pipe;
   logic       gated_clk;
 
   // Root clock gate
@@ -169,7 +169,9 @@ module mbist (
     end
   end
 
-  // Align the compare with the wrappers' capture registers
+  // Issue the compare two cycles after the read
+  // Every wrapper registers bist_compare and bist_expect once more, which
+  // lines them up with its capture register three cycles after the read.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_pipe <= '0;
@@ -177,10 +179,10 @@ module mbist (
       bist_compare <= 1'b0;
       bist_expect  <= 1'b0;
     end else begin
-      compare_pipe <= {compare_pipe[0], bist_select & ~bist_write};
-      expect_pipe  <= {expect_pipe[0], bist_data};
-      bist_compare <= compare_pipe[1];
-      bist_expect  <= expect_pipe[1];
+      compare_pipe <= bist_select & ~bist_write;
+      expect_pipe  <= bist_data;
+      bist_compare <= compare_pipe;
+      bist_expect  <= expect_pipe;
     end
   end
 

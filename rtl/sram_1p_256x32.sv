@@ -34,6 +34,8 @@ module sram_1p_256x32 (
   logic [7:0]  bist_address_launch;
   logic        bist_data_launch;
 
+  logic        compare_local;
+  logic        expect_local;
   logic        read_pending;
   logic        bist_read_pending;
   logic        bist_read_captured;
@@ -118,13 +120,26 @@ module sram_1p_256x32 (
     if (read_pending) read_data <= macro_data;
   end
 
+  // Retime the compare strobe and background from the BIST bus
+  // The bus crosses the die from u_mbist, so it is registered here before the
+  // word compare, and u_mbist issues it one cycle early to match.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_local <= 1'b0;
+      expect_local  <= 1'b0;
+    end else begin
+      compare_local <= bist_compare;
+      expect_local  <= bist_expect;
+    end
+  end
+
   // Compare with the background
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
     end else if (bist_clear) begin
       fail <= 1'b0;
-    end else if (bist_compare && bist_read_captured && read_data != {32{bist_expect}}) begin
+    end else if (compare_local && bist_read_captured && read_data != {32{expect_local}}) begin
       fail <= 1'b1;
     end
   end

@@ -38,6 +38,8 @@ module sram_2p_256x32 (
   logic [7:0]  bist_address_launch;
   logic        bist_data_launch;
 
+  logic        compare_local;
+  logic        expect_local;
   logic        read_pending;
   logic        bist_a_pending;
   logic        bist_b_pending;
@@ -158,8 +160,21 @@ module sram_2p_256x32 (
     if (bist_b_pending) bist_b_data <= port_b_data;
   end
 
+  // Retime the compare strobe and background from the BIST bus
+  // The bus crosses the die from u_mbist, so it is registered here before the
+  // word compare, and u_mbist issues it one cycle early to match.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_local <= 1'b0;
+      expect_local  <= 1'b0;
+    end else begin
+      compare_local <= bist_compare;
+      expect_local  <= bist_expect;
+    end
+  end
+
   // Compare with the background
-  wire [31:0] background = {32{bist_expect}};
+  wire [31:0] background = {32{expect_local}};
   wire mismatch = (bist_a_captured && read_data != background)
                || (bist_b_captured && bist_b_data != background);
 
@@ -168,7 +183,7 @@ module sram_2p_256x32 (
       fail <= 1'b0;
     end else if (bist_clear) begin
       fail <= 1'b0;
-    end else if (bist_compare && mismatch) begin
+    end else if (compare_local && mismatch) begin
       fail <= 1'b1;
     end
   end
