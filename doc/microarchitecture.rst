@@ -85,8 +85,10 @@ Signal               Meaning
 ``bist_clear``       clears every fail flag (one cycle at start)
 ==================== =============================================================
 
-``bist_compare`` is aligned by ``u_mbist`` with the wrapper's capture
-register, three cycles after the read.
+``u_mbist`` drives ``bist_compare`` and ``bist_expect`` two cycles after the
+read, and each wrapper registers them once more, so that the compare meets the
+wrapper's capture register three cycles after the read without a path across
+the die.
 
 Ingress to core
 ---------------
