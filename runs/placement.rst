@@ -71,6 +71,10 @@ which the hold repair after the clock tree must cover (about 1,500 buffers).
 The instance count, 99,798, is three times the planned 32,000 (see
 ``synthesis_lanes.rst``), and the core grew to 4.78 mm2 to keep 51.5%.
 
+The picture ``runs/placement.png`` is drawn from the final database by
+``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``, with the
+cells coloured by the unit in their names.
+
 The placed-design check (``scripts/check_placement.tcl``) passed
 utilization, outline, macro arrangement, keep-outs, pin sides, tap pins and
 layers on this database; scan chains are not stitched yet. ``signoff run
