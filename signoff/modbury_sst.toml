@@ -73,5 +73,5 @@ reason = "scan flops replace the flops before the power grid, and the eight chai
 
 # Supply taps on the east-west centreline
 [power]
-sources.VDD = [["TopMetal1", 250.20, 929.88], ["TopMetal1", 768.60, 929.88], ["TopMetal1", 1287.00, 929.88], ["TopMetal1", 1805.40, 929.88], ["TopMetal1", 2323.80, 929.88]]
-sources.VSS = [["TopMetal1", 268.20, 929.88], ["TopMetal1", 786.60, 929.88], ["TopMetal1", 1305.00, 929.88], ["TopMetal1", 1823.40, 929.88], ["TopMetal1", 2341.80, 929.88]]
+sources.VDD = [["TopMetal1", 260.76, 967.68], ["TopMetal1", 800.28, 967.68], ["TopMetal1", 1339.80, 967.68], ["TopMetal1", 1879.32, 967.68], ["TopMetal1", 2418.84, 967.68]]
+sources.VSS = [["TopMetal1", 278.76, 967.68], ["TopMetal1", 818.28, 967.68], ["TopMetal1", 1357.80, 967.68], ["TopMetal1", 1897.32, 967.68], ["TopMetal1", 2436.84, 967.68]]
