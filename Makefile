@@ -14,7 +14,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
-SETTINGS := flow/settings.tcl flow/common.tcl
+COMMON := flow/common.tcl
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 
@@ -28,10 +28,13 @@ place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/timing_func.summary $(FLOW_DIR)/timing_
 
 # Record a stage's inputs by content
 # The stamp is rewritten only when the content changes, so a stage reruns
-# only when something it reads is different, not merely newer.
+# only when something it reads is different, not merely newer. Of the
+# settings, only the sections that the stage reads count.
+SECTIONS := Design|Kit views|Synthesis|Floorplan|Routing layers and tracks|Pins|Power grid|Placement|Wire parasitics
 define stamp
 @mkdir -p $(FLOW_DIR)
-@{ echo "LANES=$(LANES)"; sha256sum $(1); } > $@.new
+@{ echo "LANES=$(LANES)"; sha256sum $(1); \
+  awk '/^# ($(SECTIONS))$$/ { keep = ($$0 ~ /^# (Design|Kit views|$(2))$$/) } keep' flow/settings.tcl | sha256sum; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
 
@@ -47,7 +50,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
 # Synthesis
 $(FLOW_DIR)/synth.inputs: FORCE
-	$(call stamp,flow/synth.tcl flow/settings.tcl $(RTL))
+	$(call stamp,flow/synth.tcl $(RTL),Synthesis)
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
@@ -55,40 +58,40 @@ $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
 
 # Floorplan
 $(FLOW_DIR)/floorplan.inputs: FORCE | $(FLOW_DIR)/synth.v
-	$(call stamp,$(FLOW_DIR)/synth.v flow/floorplan.tcl $(SETTINGS))
+	$(call stamp,$(FLOW_DIR)/synth.v flow/floorplan.tcl $(COMMON),Floorplan|Routing layers and tracks|Pins)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.inputs
 	$(call run_stage,floorplan,$(OPENROAD_RUN) flow/floorplan.tcl)
 
 # Scan flops
 $(FLOW_DIR)/scan.inputs: FORCE | $(FLOW_DIR)/floorplan.odb
-	$(call stamp,$(FLOW_DIR)/floorplan.odb flow/scan.tcl $(SETTINGS))
+	$(call stamp,$(FLOW_DIR)/floorplan.odb flow/scan.tcl $(COMMON),Design)
 
 $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.inputs
 	$(call run_stage,scan,$(OPENROAD_RUN) flow/scan.tcl)
 
 # Power grid
 $(FLOW_DIR)/pdn.inputs: FORCE | $(FLOW_DIR)/scan.odb
-	$(call stamp,$(FLOW_DIR)/scan.odb flow/pdn.tcl $(SETTINGS))
+	$(call stamp,$(FLOW_DIR)/scan.odb flow/pdn.tcl $(COMMON),Power grid)
 
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.inputs
 	$(call run_stage,pdn,$(OPENROAD_RUN) flow/pdn.tcl)
 
 # Placement
 $(FLOW_DIR)/place.inputs: FORCE | $(FLOW_DIR)/pdn.odb
-	$(call stamp,$(FLOW_DIR)/pdn.odb flow/place.tcl $(SETTINGS) $(SDC))
+	$(call stamp,$(FLOW_DIR)/pdn.odb flow/place.tcl $(COMMON) $(SDC),Placement|Routing layers and tracks|Wire parasitics)
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.inputs
 	$(call run_stage,place,$(OPENROAD_RUN) flow/place.tcl)
 	@cat $(FLOW_DIR)/place_area.rpt
 
 # Timing of the placed design at the slow corner
-$(FLOW_DIR)/timing_%.summary: $(FLOW_DIR)/place.odb $(SDC) flow/timing.tcl
+$(FLOW_DIR)/timing_%.summary: $(FLOW_DIR)/place.odb $(SDC) $(COMMON) flow/timing.tcl
 	$(call run_stage,timing_$*,MODE=$* $(OPENROAD_RUN) flow/timing.tcl)
 
 # Layout picture, drawn off screen
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/image.tcl
-	$(call run_stage,image,STAGE=place RESOLUTION=4 QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/image.tcl)
+	$(call run_stage,image,STAGE=place RESOLUTION=2 QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/image.tcl)
 
 # Checks of the placed design
 check-place: $(FLOW_DIR)/place.odb

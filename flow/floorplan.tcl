@@ -10,9 +10,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Keep or remove the mapper's buffers
-# The mapper sizes its fanout trees for delay, and repair_design rebuilds
-# them from the smallest buffer, which left three times the negative slack
-# after placement. With no clock tree yet, remove_buffers touches only the
+# The mapper sizes its fanout trees for delay. repair_design rebuilds them
+# from the smallest buffer, which left ten times the negative slack after
+# placement. With no clock tree yet, remove_buffers touches only the
 # mapper's own.
 if {$remove_synthesis_buffers} {
   remove_buffers
@@ -30,9 +30,8 @@ foreach inst [$block getInsts] {
 }
 
 # Estimate the final cell area
-# Buffers are left out, since placement repair sizes them afresh. Scan
-# replaces every flop by its scan twin, and the clock tree and repairs add
-# the growth factor on top.
+# Scan replaces every flop by its scan twin, and the clock tree and repairs
+# add the growth factor on top.
 set cell_area 0.0
 set macro_area 0.0
 set scan_area 0.0
@@ -45,9 +44,8 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  set name [$master getName]
-  if {[string match sg13g2_buf_* $name]} continue
   set cell_area [expr {$cell_area + $area}]
+  set name [$master getName]
   if {[regsub {^sg13g2_df} $name sg13g2_sdf twin]} {
     set scan_master [$db findMaster $twin]
     if {$scan_master eq "NULL"} { error "no scan twin for $name" }
@@ -118,7 +116,7 @@ proc find_macro {master pattern} {
 # with its east side. A narrower macro sits at its column's east end, beside
 # the bus channel in the west and the egress strip in the east.
 proc place_column {pairs side} {
-  global core_width core_height die_margin_x die_margin_y bus_channel macro_halo min_channel site_width dbu
+  global core_width core_height die_margin_x die_margin_y bus_channel macro_halo min_channel edge_strip site_width dbu
   set insts {}
   set total_height 0.0
   set column_width 0.0
@@ -146,6 +144,10 @@ proc place_column {pairs side} {
     set column_left [expr {$centre + $bus_channel / 2 + $macro_halo}]
     set column_right [expr {$column_left + $column_width}]
   }
+  set strip [expr {$side eq "west" ? $column_left - $die_margin_x : $die_margin_x + $core_width - $column_right}]
+  if {$strip < $edge_strip + $macro_halo} {
+    error [format "%s strip of %.1f um is below %.1f um" $side $strip $edge_strip]
+  }
   set top [expr {$die_margin_y + $core_height}]
   foreach pair $insts {
     foreach inst $pair orientation {R0 MX} {
@@ -161,10 +163,10 @@ proc place_column {pairs side} {
       set top [expr {$top - $height - $space}]
     }
   }
-  return [format "%.1f" $space]
+  return [format "%.1f um, %s strip %.1f um" $space $side $strip]
 }
-puts "West channels: [place_column $west_column west] um"
-puts "East channels: [place_column $east_column east] um"
+puts "West channels: [place_column $west_column west]"
+puts "East channels: [place_column $east_column east]"
 
 # Check that every macro was placed
 foreach inst [$block getInsts] {

@@ -3,4 +3,10 @@
 source flow/settings.tcl
 
 read_db $flow_dir/$::env(STAGE).odb
-save_image -resolution $::env(RESOLUTION) $flow_dir/$::env(STAGE).png
+
+# Draw cells, macros and pins without the rails and straps
+save_image -resolution $::env(RESOLUTION) \
+  -display_option {Layers/Metal1 false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $flow_dir/$::env(STAGE).png

@@ -16,6 +16,10 @@ set macro_masters {
   RM_IHPSG13_1P_256x32_c2_bm_bist
 }
 
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
 # The memories are characterized at -55 C for the fast corner, the cells at -40 C
 set corner_views {
   slow {cells slow_1p08V_125C macros slow_1p08V_125C}
@@ -42,17 +46,13 @@ proc macro_lefs {} {
 set clock_period_ps 7142
 set abc_driver sg13g2_buf_4
 set abc_load_ff 6
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_min_flops 3
-set tie_high {sg13g2_tiehi L_HI}
-set tie_low {sg13g2_tielo L_LO}
 
 # Floorplan
 set remove_synthesis_buffers 0
 set utilization 0.52
 set aspect_ratio 1.4
-set scan_flop_cell sg13g2_sdfrbpq_1
 set growth_after_placement 1.175
 set site CoreSite
 set site_width 0.48
@@ -89,10 +89,10 @@ set macro_strap_spacing 4.0
 set macro_strap_pitch 20.0
 
 # Placement
-set place_density 0.62
+set place_density 0.70
 set timing_driven 0
-set setup_repair_share 0
 
-# Wire parasitics before routing, per micron, correlated to extraction on the kit
+# Wire parasitics
+# Per micron before routing, correlated to extraction on the kit
 set signal_wire_rc {2.07259e-03 1.73072e-04}
 set clock_wire_rc {2.48603e-03 1.44812e-04}

@@ -73,5 +73,5 @@ reason = "scan flops replace the flops before the power grid, and the eight chai
 
 # Supply taps on the east-west centreline
 [power]
-sources.VDD = [["TopMetal1", 250.44, 931.77], ["TopMetal1", 769.32, 931.77], ["TopMetal1", 1288.20, 931.77], ["TopMetal1", 1807.08, 931.77], ["TopMetal1", 2325.96, 931.77]]
-sources.VSS = [["TopMetal1", 268.44, 931.77], ["TopMetal1", 787.32, 931.77], ["TopMetal1", 1306.20, 931.77], ["TopMetal1", 1825.08, 931.77], ["TopMetal1", 2343.96, 931.77]]
+sources.VDD = [["TopMetal1", 260.76, 967.68], ["TopMetal1", 800.28, 967.68], ["TopMetal1", 1339.80, 967.68], ["TopMetal1", 1879.32, 967.68], ["TopMetal1", 2418.84, 967.68]]
+sources.VSS = [["TopMetal1", 278.76, 967.68], ["TopMetal1", 818.28, 967.68], ["TopMetal1", 1357.80, 967.68], ["TopMetal1", 1897.32, 967.68], ["TopMetal1", 2436.84, 967.68]]
