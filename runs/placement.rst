@@ -13,6 +13,7 @@ Run             Commit    WNS func  WNS mbist TNS func  Hold       Instances  Ut
 =============== ========= ========= ========= ========= ========== ========== ===========
 placement_trial 4e45a4d   -2.094    -2.094    -394.8    -0.746     99,815     51.5%
 placement_final 510e573   -1.730    -1.730    -221.2    -0.741     99,798     51.5%
+placement_ci    1e018ec   -0.235    -0.235    -0.874    -0.746     99,886     47.7%
 =============== ========= ========= ========= ========= ========== ========== ===========
 
 Trial
@@ -68,10 +69,30 @@ repair setup on every failing endpoint with slew repair first, and buffer the
 reset tree. The hold misses (-0.74 ns) are the macros' input hold times,
 which the hold repair after the clock tree must cover (about 1,500 buffers).
 
-The instance count, 99,798, is three times the planned 32,000 (see
+Placement in CI
+---------------
+
+Run ``placement_ci`` is ``make ci`` from a clean clone of 1e018ec. The flow
+now keeps the synthesizer's sized buffers (stripping them and letting
+repair_design rebuild from the smallest buffer left about ten times the
+negative slack), times placement with the mbist constraints, which cover
+every functional path and the BIST engine's, places at density 0.70 and
+repairs setup in two passes, the worst endpoint first and then all of them,
+with legalization after each. The outline now counts the buffers and the
+expected 17.5% growth, so utilization is 47.7% at placement::
+
+    unit        failing  worst   stages  worst path
+    u_tracker         6  -0.235      43  multiplier_first[5]_reg/Q -> product_sum[34]_reg/D
+    u_resolver        2  -0.074      12  u_power_slow.expect_local_reg/Q -> g_steer[3].u_steer.fail_reg/D
+
+WNS of -0.235 ns meets the -0.36 ns bar in both modes. The resolver path is
+left by synthesis merging the per-wrapper BIST expect registers across
+wrappers, which undoes their local registering; they need a keep attribute.
+
+The instance count, 99,798 (99,886 in ``placement_ci``), is three times the planned 32,000 (see
 ``synthesis_lanes.rst``), and the core grew to 4.78 mm2 to keep 51.5%.
 
-The picture ``runs/placement.png`` is drawn from the final database by
+The picture ``runs/placement.png`` is drawn from the ``placement_ci`` database by
 ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``, with the
 cells coloured by the unit in their names.
 

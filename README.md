@@ -12,28 +12,28 @@ block in exactly two cycles.
 
 ![Placed layout, cells coloured by unit](runs/placement.png)
 
-The picture is the placed database of run `placement_final` (commit
-510e573): covariance lanes in blue on the west, tracker in green, resolver in
+The picture is the placed database of run `placement_ci` (commit
+1e018ec): covariance lanes in blue on the west, tracker in green, resolver in
 orange on the east, ingress and egress at the west and east edges, the bus
 registers in white in the centre channel, macros in dark grey.
 
 ## State
 
 The RTL, the reference model, the testbench and the flow through placement
-are in place. The design is **not signed off**: routing, the clock tree,
-scan stitching and the sign-off run are the next work, and the placed timing
-and the tracking power target are not met yet.
+are in place, and placed timing meets its bar. The design is **not signed
+off**: routing, the clock tree, scan stitching and the sign-off run are the
+next work, and the tracking power target is not met yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | at most 72 cycles a snapshot | 72 (`FIGURE cycles_per_snapshot 72`) | bench `acquisition`, 510e573 |
-| Testbench | every run passes | 11 of 11 runs pass, 6.7 s | `tests/bench/run.sh`, c636333 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants`, c636333 |
-| Placed setup, slow corner (func, mbist) | WNS no worse than -0.36 ns | -1.73 ns, TNS -221 ns (func) | `placement_final`, 510e573 (**open**) |
-| Placed hold before the tree | repaired after the tree | -0.74 ns (macro inputs) | `placement_final`, 510e573 |
-| Utilization of cells and macros | 52% | 51.5% of a 4.78 mm2 core | `placement_final`, 510e573 |
-| Outline | 1.4 to 1, long side east-west | 2,594 x 1,864 um die, 1.39 | `placement_final`, 510e573 |
-| Placed instances | about 32,000 (estimate) | 99,798 (**far over**) | `placement_final`, 510e573 |
+| Testbench | every run passes | 11 of 11 runs pass | `make ci` from a clean clone, 1e018ec |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants`, c636333; passed again in `make ci`, 1e018ec |
+| Placed setup, slow corner (func, mbist) | WNS no worse than -0.36 ns | -0.235 ns, TNS -0.87 ns | `placement_ci`, 1e018ec |
+| Placed hold before the tree | repaired after the tree | -0.75 ns (macro inputs) | `placement_ci`, 1e018ec |
+| Utilization of cells and macros | 52% after the tree and repairs | 47.7% at placement of a 5.16 mm2 core, sized for 52% after 17.5% growth | `placement_ci`, 1e018ec |
+| Outline | 1.4 to 1, long side east-west | 2,698 x 1,935 um die, 1.39 | `placement_ci`, 1e018ec |
+| Placed instances | about 32,000 (estimate) | 99,886 (**far over**) | `placement_ci`, 1e018ec |
 | Idle standard-cell power | at most 15% of acquisition | 7.2% (estimate) | `power_estimate`, 18a5d5a |
 | Tracking standard-cell power | at most 80% of acquisition | 87.4% (estimate, **open**) | `power_estimate`, 18a5d5a |
 | Clock insertion, IR drop, DRC, LVS | see the specification | not run yet | |
@@ -68,5 +68,6 @@ OpenROAD, Verilator, Python 3 with pytest, and the IHP SG13G2 kit in
 | `tests/unit/*/run.sh` | unit tests of each block against the model |
 | `scripts/power_estimate.sh` | standard-cell power of the three workloads on a netlist |
 
-Each flow stage reruns only when the content of its inputs changes, with four
+`make ci` took 20.5 minutes from a clean clone with an empty HOME at
+1e018ec. Each flow stage reruns only when the content of its inputs changes, with four
 threads.
