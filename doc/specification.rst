@@ -273,33 +273,41 @@ to west. The outline is recomputed from the frozen netlist.
 Data flows from west to east. Every macro has its pins on one long edge, so
 the macros face each other in pairs across a logic channel, R0 above and MX
 below, with their backs on the north and south core edges. The 702.83 um
-lane macros and the 784.48 um basis and steering macros fill one column on
-each side of a 120 um bus channel at the centre that holds no macro::
+lane macros and the 784.48 um basis and steering macros form one column on
+each side of the core, each column flush with its own core edge, and the
+logic between the two columns is one open field with the 120 um bus channel
+at its centre::
 
-    north:          clk rst_n      soft_in[128:0]
-        +-----------------------------+-------+------------------------------+
-        | u_lane0/u_ram_re  (R0)      |       | u_steer0 (R0)                |
-        |   lane 0 channel            |  bus  |   steering channel 0         |
-        | u_lane0/u_ram_im  (MX)      |       | u_steer1 (MX)                |
-   west | ingress, assembly           |  chan-|  resolver   u_power_fast     | east
-   in   |   u_basis0 (R0)  tracker    |  nel  |             u_power_slow     | egress
-        |   u_basis1 (MX)             |       |                              |
-        | u_lane1/u_ram_re  (R0)      |       | u_steer2 (R0)                |
-        |   lane 1 channel            |       |   steering channel 1         |
-        | u_lane1/u_ram_im  (MX)      |       | u_steer3 (MX)                |
-        +-----------------------------+-------+------------------------------+
-    south:   test ports              soft_out[128:0]
+    north:              clk rst_n  soft_in[128:0]
+        +----------------------+------------------------+---------------------+
+        | u_lane0/u_ram_re (R0)|                        | u_steer0 (R0)       |
+        |   lane 0 channel  -> |                        | <- steer channel 0  |
+        | u_lane0/u_ram_im (MX)|                  bus   | u_steer1 (MX)       |
+   west |                      |   ingress   tracker    |                     | east
+   in   | u_basis0 (R0)        |   covariance  chan-    | u_power_fast (R0)   | egress
+        |   basis channel   -> |   resolver    nel      | <- power channel    |
+        | u_basis1 (MX)        |   egress               | u_power_slow (MX)   |
+        |                      |                        |                     |
+        | u_lane1/u_ram_re (R0)|                        | u_steer2 (R0)       |
+        |   lane 1 channel  -> |                        | <- steer channel 1  |
+        | u_lane1/u_ram_im (MX)|                        | u_steer3 (MX)       |
+        +----------------------+------------------------+---------------------+
+    south:   test ports            soft_out[128:0]
 
-Standard-cell strips about 160 um wide along the west and east edges hold the
-ingress and the egress. A row across the core is then
-160 + 10 + 784.48 + 10 + 120 + 10 + 784.48 + 10 + 160 = 2,049 um of the 2,150 um
-core. The bus routes on Metal2 and Metal4 in the centre channel, and its two
-register stages sit there at about one third and two thirds of the height, so
-it never crosses the macro field and leaves Metal5 and TopMetal1 over the
-macros to the power grid. Each macro has a 10 um keep-out, and facing macros
-are at least 60 um apart. The tracker sits between the lanes and the
-resolver between the steering pairs. Macro placement, pin placement and the
-grid are scripts that find macros by master and instance name.
+The first pass placed the two columns flush with the bus channel, with
+standard-cell strips along the west and east edges. Global routing then
+overflowed along the macro rows, 94% of it on upright edges, because every
+north-south wire of a unit had to pass the 700 to 785 um wide macro rows
+through the bus channel or the edge strips, and Metal5 and TopMetal1 over
+the macros carry the grid (``runs/first_pass.rst``). With the columns on the
+edges, each channel opens east or west onto the field, where the horizontal
+layers serve it, and the field has no macro in it. The stream ports enter
+the middle channels of the columns, whose centre lies on the east-west
+centreline. The bus routes on Metal2 and Metal4 through the centre of the
+field, and its two register stages sit there at about one third and two
+thirds of the height. Each macro has a 10 um keep-out, and facing macros are
+at least 60 um apart. Macro placement, pin placement and the grid are
+scripts that find macros by master and instance name.
 
 Power grid
 ----------

@@ -112,11 +112,16 @@ proc find_macro {master pattern} {
 }
 
 # Stack one column of pairs with equal channels and gaps
-# The west column is flush with the bus channel's west side, the east column
-# with its east side. A narrower macro sits at its column's east end, beside
-# the bus channel in the west and the egress strip in the east.
+# Each column backs onto its own side of the core: the west column onto the
+# west core edge and the east column onto the east core edge, every macro
+# flush with that edge. The first pass had the columns flush with the bus
+# channel, and global routing overflowed along the macro rows, because every
+# north-south wire of the logic between the columns had to pass the macros
+# through the bus channel or the edge strips (runs/first_pass.rst). With the
+# columns at the edges the logic between them is one open field, and each
+# channel opens east or west onto it, which the horizontal layers serve.
 proc place_column {pairs side} {
-  global core_width core_height die_margin_x die_margin_y bus_channel macro_halo min_channel edge_strip site_width dbu
+  global core_width core_height die_margin_x die_margin_y bus_channel macro_halo min_channel site_width dbu
   set insts {}
   set total_height 0.0
   set column_width 0.0
@@ -136,17 +141,9 @@ proc place_column {pairs side} {
   if {$space < $min_channel} {
     error [format "%s column: channels of %.1f um are below %.1f um" $side $space $min_channel]
   }
-  set centre [expr {$die_margin_x + $core_width / 2}]
-  if {$side eq "west"} {
-    set column_right [expr {$centre - $bus_channel / 2 - $macro_halo}]
-    set column_left [expr {$column_right - $column_width}]
-  } else {
-    set column_left [expr {$centre + $bus_channel / 2 + $macro_halo}]
-    set column_right [expr {$column_left + $column_width}]
-  }
-  set strip [expr {$side eq "west" ? $column_left - $die_margin_x : $die_margin_x + $core_width - $column_right}]
-  if {$strip < $edge_strip + $macro_halo} {
-    error [format "%s strip of %.1f um is below %.1f um" $side $strip $edge_strip]
+  set field [expr {$core_width / 2 - $column_width - $macro_halo - $bus_channel / 2}]
+  if {$field < $bus_channel} {
+    error [format "%s field of %.1f um beside the bus channel is too narrow" $side $field]
   }
   set top [expr {$die_margin_y + $core_height}]
   foreach pair $insts {
@@ -154,8 +151,11 @@ proc place_column {pairs side} {
       set master [$inst getMaster]
       set width [expr {double([$master getWidth]) / $dbu}]
       set height [expr {double([$master getHeight]) / $dbu}]
-      set x [expr {$column_right - $width}]
-      set x [expr {round($x / $site_width) * $site_width}]
+      if {$side eq "west"} {
+        set x [expr {ceil($die_margin_x / $site_width) * $site_width}]
+      } else {
+        set x [expr {floor(($die_margin_x + $core_width - $width) / $site_width) * $site_width}]
+      }
       set y [expr {round(($top - $height) * 200) / 200.0}]
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
       $inst setPlacementStatus FIRM
@@ -163,7 +163,7 @@ proc place_column {pairs side} {
       set top [expr {$top - $height - $space}]
     }
   }
-  return [format "%.1f um, %s strip %.1f um" $space $side $strip]
+  return [format "%.1f um, %s field %.1f um" $space $side $field]
 }
 puts "West channels: [place_column $west_column west]"
 puts "East channels: [place_column $east_column east]"
@@ -248,7 +248,7 @@ spread_pins [bus soft_out 129] south [expr {$centre_x - $half_bus}] [expr {$cent
 spread_pins [concat test_mode scan_en [bus scan_in 8] [bus scan_out 8]] south \
   [expr {$centre_x - $half_bus - 120}] [expr {$centre_x - $half_bus - 10}] $pin_layers_vertical
 spread_pins [concat desp_clk desp_rst_n s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tuser [bus s_axis_tdata 96]] west \
-  [expr {$centre_y - 120}] [expr {$centre_y + 120}] $pin_layers_horizontal
+  [expr {$centre_y - 100}] [expr {$centre_y + 100}] $pin_layers_horizontal
 spread_pins [concat m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tuser [bus m_axis_tdata 64]] east \
   [expr {$centre_y - 80}] [expr {$centre_y + 80}] $pin_layers_horizontal
 

@@ -53,7 +53,10 @@ set clock_gate_min_flops 3
 set remove_synthesis_buffers 0
 set utilization 0.52
 set aspect_ratio 1.4
-set growth_after_placement 1.175
+# Measured on the first pass: cells grew 25% from the synthesized and scan
+# area to the clock-tree database (runs/first_pass.rst), and routing repair
+# and antenna diodes add a little more.
+set growth_after_placement 1.26
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
@@ -62,7 +65,6 @@ set die_margin_y 7.56
 set bus_channel 120.0
 set macro_halo 10.0
 set min_channel 60.0
-set edge_strip 160.0
 set bus_stage_height 120.0
 
 # Routing layers and tracks

@@ -90,12 +90,8 @@ item outline [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio ? "PASS"
   [format "die %.2f x %.2f um, aspect %.3f (target %.2f, long side east-west)" [um [$die dx]] [um [$die dy]] $ratio $aspect_ratio]
 
 # Macro orientation and place
-# The west column is flush with the bus channel, the east column ends at the
-# width of its widest macro, and the narrower power memories sit at that end.
-set east_width 0.0
-foreach entry [dict get $arrangement east] {
-  set east_width [expr {max($east_width, [um [[[ord::get_db] findMaster [lindex $entry 0]] getWidth]])}]
-}
+# Each column backs onto its own core edge: every west macro is flush with
+# the west core edge and every east macro with the east core edge.
 set centre_x [expr {[um [$core xMin]] + [um [$core dx]] / 2}]
 set faults {}
 set found {}
@@ -132,9 +128,9 @@ dict for {side column} $arrangement {
       lappend faults "$name is off the manufacturing grid"
     }
     if {$side eq "west"} {
-      set edge [expr {$centre_x - $bus_channel / 2 - $macro_halo - [um [$box xMax]]}]
+      set edge [expr {[um [$box xMin]] - [um [$core xMin]]}]
     } else {
-      set edge [expr {$centre_x + $bus_channel / 2 + $macro_halo + $east_width - [um [$box xMax]]}]
+      set edge [expr {[um [$core xMax]] - [um [$box xMax]]}]
     }
     if {abs($edge) > $site_width} {
       lappend faults [format "%s is %.2f um off its column edge" $name $edge]

@@ -78,5 +78,5 @@ reason = "scan flops replace the flops before the power grid, and the eight chai
 workload = "test=acquisition"
 from_ns = "power_window_start_ns"
 to_ns = "power_window_end_ns"
-sources.VDD = [["TopMetal1", 260.04, 965.79], ["TopMetal1", 798.12, 965.79], ["TopMetal1", 1336.20, 965.79], ["TopMetal1", 1874.28, 965.79], ["TopMetal1", 2412.36, 965.79]]
-sources.VSS = [["TopMetal1", 278.04, 965.79], ["TopMetal1", 816.12, 965.79], ["TopMetal1", 1354.20, 965.79], ["TopMetal1", 1892.28, 965.79], ["TopMetal1", 2430.36, 965.79]]
+sources.VDD = [["TopMetal1", 275.04, 986.58], ["TopMetal1", 825.12, 986.58], ["TopMetal1", 1375.20, 986.58], ["TopMetal1", 1925.28, 986.58], ["TopMetal1", 2475.36, 986.58]]
+sources.VSS = [["TopMetal1", 293.04, 986.58], ["TopMetal1", 843.12, 986.58], ["TopMetal1", 1393.20, 986.58], ["TopMetal1", 1943.28, 986.58], ["TopMetal1", 2493.36, 986.58]]
