@@ -131,3 +131,46 @@ proc split_clock_root {block net_name buffer_master pattern x y} {
   $buffer setPlacementStatus PLACED
   puts "Root split: $moved sinks of $net_name moved behind [$buffer getName]"
 }
+
+# Return the nets of the clock network, from the clock ports to the clock
+# pins of registers and memories
+# The walk passes buffers, inverters, clock gates (CLK to GCLK) and the
+# ingress clock multiplexer, and stops at every other cell.
+proc clock_network_nets {block ports} {
+  set seen [dict create]
+  set queue {}
+  foreach port $ports {
+    set net [[$block findBTerm $port] getNet]
+    lappend queue $net
+    dict set seen [$net getName] $net
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      set output ""
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        set output [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]
+      } elseif {[string match sg13g2_*lgcp* $master] && $pin eq "CLK"} {
+        set output GCLK
+      } elseif {[$inst getName] eq "u_desp_clk_mux.u_mux" && $pin in {A0 A1}} {
+        set output X
+      }
+      if {$output eq ""} {
+        continue
+      }
+      set next [[$inst findITerm $output] getNet]
+      if {$next ne "NULL" && ![dict exists $seen [$next getName]]} {
+        dict set seen [$next getName] $next
+        lappend queue $next
+      }
+    }
+  }
+  return [dict values $seen]
+}

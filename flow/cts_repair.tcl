@@ -13,8 +13,20 @@ estimate_parasitics -placement
 # Buffer the test and reset nets before any constraints are read
 # Under case analysis the resizer leaves constant nets alone, and scan_en
 # reaches 12,222 pins. Without constraints it builds their buffer trees to
-# the kit's fanout limit.
+# the kit's fanout limit. With no clock defined it takes the built tree for
+# plain nets too, and once strung chains of its smallest buffer into a
+# cloned gate's branch (1.1 ns slews, 2 ns of extra insertion at the ingress
+# registers), so the clock network is held untouched meanwhile.
+source flow/clock_gates.tcl
+set clock_nets [clock_network_nets $block {clk desp_clk}]
+puts "Clock network: [llength $clock_nets] nets held during the constraint-free repair"
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+}
 repair_design
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
 
 # Read the functional constraints
 # Port budgets count from the mean clock arrival, which exists only now.

@@ -111,10 +111,13 @@ proc find_macro {master pattern} {
   return [lindex $found 0]
 }
 
-# Stack one column of pairs with equal channels and gaps
+# Stack one column of pairs back to back
 # Each column backs onto its own side of the core: the west column onto the
 # west core edge and the east column onto the east core edge, every macro
-# flush with that edge. The first pass had the columns flush with the bus
+# flush with that edge. Neighbouring pairs stand back to back, two keep-outs
+# apart, and all the spare height goes to the channels that the pairs face
+# across: a gap between two backs would hold logic whose wires to either side
+# must cross a macro. The first pass had the columns flush with the bus
 # channel, and global routing overflowed along the macro rows, because every
 # north-south wire of the logic between the columns had to pass the macros
 # through the bus channel or the edge strips (runs/first_pass.rst). With the
@@ -136,8 +139,8 @@ proc place_column {pairs side} {
     }
     lappend insts $found
   }
-  set spaces [expr {2 * [llength $pairs] - 1}]
-  set space [expr {($core_height - $total_height) / $spaces}]
+  set back_gap [expr {2 * $macro_halo + 1.0}]
+  set space [expr {($core_height - $total_height - ([llength $pairs] - 1) * $back_gap) / [llength $pairs]}]
   if {$space < $min_channel} {
     error [format "%s column: channels of %.1f um are below %.1f um" $side $space $min_channel]
   }
@@ -160,7 +163,7 @@ proc place_column {pairs side} {
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
       $inst setPlacementStatus FIRM
       puts [format "%-48s %s %9.3f %9.3f" [$inst getName] $orientation $x $y]
-      set top [expr {$top - $height - $space}]
+      set top [expr {$top - $height - ($orientation eq "R0" ? $space : $back_gap)}]
     }
   }
   return [format "%.1f um, %s field %.1f um" $space $side $field]

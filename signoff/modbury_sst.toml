@@ -78,5 +78,5 @@ reason = "scan flops replace the flops before the power grid, and the eight chai
 workload = "test=acquisition"
 from_ns = "power_window_start_ns"
 to_ns = "power_window_end_ns"
-sources.VDD = [["TopMetal1", 275.04, 986.58], ["TopMetal1", 825.12, 986.58], ["TopMetal1", 1375.20, 986.58], ["TopMetal1", 1925.28, 986.58], ["TopMetal1", 2475.36, 986.58]]
-sources.VSS = [["TopMetal1", 293.04, 986.58], ["TopMetal1", 843.12, 986.58], ["TopMetal1", 1393.20, 986.58], ["TopMetal1", 1943.28, 986.58], ["TopMetal1", 2493.36, 986.58]]
+sources.VDD = [["TopMetal1", 266.04, 986.58], ["TopMetal1", 816.12, 986.58], ["TopMetal1", 1366.20, 986.58], ["TopMetal1", 1916.28, 986.58], ["TopMetal1", 2466.36, 986.58]]
+sources.VSS = [["TopMetal1", 284.04, 986.58], ["TopMetal1", 834.12, 986.58], ["TopMetal1", 1384.20, 986.58], ["TopMetal1", 1934.28, 986.58], ["TopMetal1", 2484.36, 986.58]]
