@@ -19,7 +19,7 @@ COMMON := flow/common.tcl
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: synth floorplan scan pdn place cts grt route final check-place check-place-fault early ci signoff-ci signoff model-test FORCE
+.PHONY: synth floorplan scan pdn place cts grt grt-trial route final check-place check-place-fault early ci signoff-ci signoff model-test FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -105,6 +105,12 @@ $(FLOW_DIR)/grt.inputs: FORCE | $(FLOW_DIR)/cts.odb
 
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.inputs
 	$(call run_stage,grt,$(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/grt.tcl)
+
+# Global routing trial of the placed design, to judge a floorplan in minutes
+grt-trial: $(FLOW_DIR)/place.odb
+	$(call run_stage,grt_trial,$(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/grt_trial.tcl)
+	@grep -A10 'Final congestion report' $(FLOW_DIR)/grt_trial.log
+	@if [ -s $(FLOW_DIR)/grt_trial_congestion.rpt ]; then $(PYTHON) scripts/congestion_map.py $(FLOW_DIR)/grt_trial_congestion.rpt; fi
 
 # Detailed routing
 $(FLOW_DIR)/drt.inputs: FORCE | $(FLOW_DIR)/grt.odb
