@@ -35,8 +35,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # Crossings from desp_clk into clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.write_pointer_gray*", "u_ingress.link_request"]
-to = ["u_ingress.u_sync_write_pointer.stage1*", "u_ingress.u_sync_request.stage1"]
+from = ["u_ingress.write_pointer_gray*", "u_ingress.link_request*"]
+to = ["u_ingress.u_sync_write_pointer.stage1*", "u_ingress.u_sync_request.stage1*"]
 reason = "Gray-coded FIFO write pointer and the link reset request, each through two flops on clk"
 
 [[crossing]]
