@@ -7,6 +7,9 @@ FLOW_DIR ?= build/flow
 LANES ?= $(shell sed -n 's/.*parameter int LANES = \([0-9]*\);.*/\1/p' rtl/modbury_pkg.sv)
 THREADS := 4
 ROUTE_THREADS := 8
+# Detailed routing is most of the run and scales with threads; the machine
+# has 15 cores, and the rest is left to a sign-off run beside it
+DRT_THREADS := 12
 export FLOW_DIR LANES
 export OMP_NUM_THREADS := $(THREADS)
 
@@ -117,7 +120,7 @@ $(FLOW_DIR)/drt.inputs: FORCE | $(FLOW_DIR)/grt.odb
 	$(call stamp,$(FLOW_DIR)/grt.odb flow/drt.tcl $(COMMON),Routing)
 
 $(FLOW_DIR)/drt.odb: $(FLOW_DIR)/drt.inputs
-	$(call run_stage,drt,$(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/drt.tcl)
+	$(call run_stage,drt,$(OPENROAD) -no_init -no_splash -exit -threads $(DRT_THREADS) flow/drt.tcl)
 
 # Final database, DEF and netlist
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/drt.odb flow/final.tcl
