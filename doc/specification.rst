@@ -263,12 +263,18 @@ synthesized netlist still puts tracking above 80%
 Floorplan
 ---------
 
-The 12 macros cover 0.958 mm2. After synthesis and scan the standard cells
-are estimated at 0.65 mm2 (about 6,000 scan flip-flops at 64 to 69 um2 and
-26,000 other cells at about 9 um2), and the clock tree and repairs add 15 to
-20%, about 0.76 mm2 in all. At 52% utilization of cells and macros the core
-is then about 3.3 mm2, or 2,150 x 1,536 um at 1.4 to 1 with the long side east
-to west. The outline is recomputed from the frozen netlist.
+The 12 macros cover 0.958 mm2. The plan estimated the standard cells at
+0.65 mm2 after synthesis and scan (about 6,000 scan flip-flops and 26,000
+other cells) and 0.76 mm2 after the clock tree and repairs, for a core of
+about 3.3 mm2 at 52% utilization of cells and macros. The design came out
+three times larger: 75,074 cells and 11,381 flip-flops at synthesis, 1.29 mm2
+of cells, 1.45 mm2 with scan, and 25% more after the tree in the first pass
+(``runs/first_pass.rst``). The floorplan therefore sizes the core from the
+synthesized netlist itself: the cell area with every flop's scan twin, times
+a growth factor of 1.26 for the tree and repairs, plus the macros, over 52%,
+at 1.4 to 1 with the long side east to west. For the netlist of the RTL
+freeze this gives a core of 2,740.80 x 1,958.04 um and a die of
+2,750.40 x 1,973.16 um.
 
 Data flows from west to east. Every macro has its pins on one long edge, so
 the macros face each other in pairs across a logic channel, R0 above and MX
