@@ -11,6 +11,19 @@ set_layer_parasitics
 set ::clock_tree_built 1
 read_mode mbist
 
+# Take the tree's non-default rules off
+# The tree builder gave 1,776 clock nets double spacing, and with them the
+# router was still removing overflow after 60 extra iterations, then began
+# dropping the rules net by net itself.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Non-default rules taken off $ndr_nets clock nets"
+
 # Route globally
 # Metal2 and Metal3 carry most pin access, so they keep more of their
 # tracks free for the detailed router.

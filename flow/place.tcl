@@ -21,7 +21,11 @@ set options [list -density $place_density]
 if {$timing_driven} {
   lappend options -timing_driven
 }
+# Pad the cells for the global placer only
+# The detailed placer crashed (signal 11) with the padding still set.
+set_placement_padding -global -right $place_padding_sites
 global_placement {*}$options
+set_placement_padding -global -right 0
 
 # Stitch the scan chains by location
 source flow/scan_chains.tcl

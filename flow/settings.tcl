@@ -91,7 +91,12 @@ set macro_strap_spacing 4.0
 set macro_strap_pitch 20.0
 
 # Placement
-set place_density 0.70
+# The clock tree, its repairs and the hold buffers raised bins of the band
+# along the centreline from 70% to over 95%, and global routing no longer
+# converged there. A lower target and one site of padding on each cell leave
+# that room.
+set place_density 0.60
+set place_padding_sites 1
 set timing_driven 0
 set scan_chains 8
 set scan_column_width 40.0
