@@ -10,3 +10,13 @@ place_gated,10192fa,placement,-0.203,-8.5,,,,5.138,1.499,47.8,99085,first_pass.r
 cts_first,f13e66b,clock tree,-0.737,-78.857,0.029,,,5.138,1.825,54.2,112899,first_pass.rst
 grt_trial,f13e66b,global route,,,,not converged,,5.138,,,,first_pass.rst
 place_density060,9360c3c,placement,-1.209,-21.458,-0.708,,,5.138,,47.8,99143,first_pass.rst
+place_edge,c0e663b,placement,-0.170,-0.250,-0.704,,,5.367,1.495,45.7,98985,second_pass.rst
+grt_trial_edge,c0e663b,global route trial,,,,5499,,5.367,,,,second_pass.rst
+cts_edge,c0e663b,clock tree,-2.018,-121.666,-0.358,,,5.367,,,,second_pass.rst
+place_backs,b99f55e,placement,-0.065,-0.161,-0.713,,,5.367,1.495,45.7,98992,second_pass.rst
+grt_trial_backs,b99f55e,global route trial,,,,0,,5.367,,,,second_pass.rst
+cts_backs,b99f55e,clock tree,-1.021,-32.863,0.050,,,5.367,,,,second_pass.rst
+grt_backs,b99f55e,global route,,,,not converged,,5.367,,,,second_pass.rst
+place_spread,3eb8af4,placement,-0.173,-0.321,-0.709,,,5.367,1.497,45.7,99040,second_pass.rst
+cts_spread,3eb8af4,clock tree,-0.463,-9.085,0.050,,,5.367,1.790,51.2,110690,second_pass.rst
+grt_spread,3eb8af4,global route,-0.779,-79.7,-0.90,0 (incremental route failed),,5.367,,,,second_pass.rst

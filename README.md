@@ -10,55 +10,72 @@ powers and split, and the direct-path weights leaves once per block of 64
 snapshots on a 64-bit AXI4-Stream. A 129-bit soft-decision bus crosses the
 block in exactly two cycles.
 
-![Clock-tree database, cells coloured by unit](runs/clock_tree.png)
+![Clock-tree database, cells coloured by unit](runs/clock_tree_second.png)
 
-The picture is the database after the clock tree of run `cts_first` (RTL of
-10192fa, flow of f13e66b), drawn by `scripts/layout_picture.py`: covariance
-lanes in blue on the west, tracker in green, resolver in orange on the east,
-ingress in amber and egress in pink at the west and east edges, the bus
-registers in white in the centre channel, macros in dark grey, clock and
-repair buffers in light grey.
+The picture is the database after the clock tree of run `cts_spread` (commit
+3eb8af4), drawn by `scripts/layout_picture.py`: the lane and basis memories
+in the west column, the steering and power memories in the east column, the
+covariance lanes in blue in their channels, the ingress in amber in the
+middle west channel, the tracker in green and the resolver in orange in the
+field, the egress in pink on the east, the bus registers in white, macros in
+dark grey, clock and repair buffers in light grey.
 
 ## State
 
 The RTL, the reference model, the testbench, the scan chains and the flow
-through the clock tree are in place. The design is **not signed off**: global
-routing of the clock-tree database did not converge, so there is no routed
-database, GDS, or whole `signoff run` yet. Routing, antennas, IR drop,
-current density, DRC, LVS, extraction and the final-netlist simulations have
-no figure yet. The scripts for the routing stages (`flow/grt.tcl`,
-`flow/drt.tcl`, `flow/final.tcl`), the GDS streamer and the hand-off views
-exist but have not produced a final layout.
+through global routing are in place. The design is **not signed off**: global
+routing of the clock-tree database converges with no overflow, but the
+incremental route after the repair that follows it stops with GRT-0232, so
+there is no routed database, GDS, or whole `signoff run` yet. Routing,
+antennas, IR drop, current density, DRC, LVS, extraction and the
+final-netlist simulations have no figure yet.
+
+The RTL is frozen at 52b756a. Later RTL changes need a reason from a report,
+a review or a failing test.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | at most 72 cycles a snapshot | 72 (`FIGURE cycles_per_snapshot 72`) | bench `acquisition`, c719b19 |
-| Testbench | every run passes | 11 of 11 runs pass | `tests/bench/run.sh`, c719b19 |
+| Testbench | every run passes | 15 of 15 items pass | `signoff --only bench` in `make ci`, 3eb8af4 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants`, 30e29c9 and b1f38cb |
 | Coverage | 90% of lines and branches | 99.38% of lines, 98.76% of branches | `signoff --only coverage`, 30e29c9 |
-| Scan | 8 chains within one flop | 4 x 1,423 and 4 x 1,422, every chain shifts | `make check-scan` on `cts_first` |
-| Setup after the tree, slow corner (func, mbist) | no negative slack at sign-off | -0.737 ns, TNS -78.9 ns (**open**) | `cts_first`, f13e66b |
-| Hold after the tree, both corners, every mode | no negative slack | +0.029 ns | `cts_first`, f13e66b |
-| Clock insertion, slow corner | at most 3.0 ns, macros included | 4.18 ns at an ingress register, 2.66 ns at a macro (estimate, **open**) | `make check-clock-tree` on `cts_first` |
-| Skew at port registers | within 500 ps of the mean | up to +0.69 ns, egress outputs (estimate, **open**) | `make check-clock-tree` on `cts_first` |
-| Utilization of cells and macros | 52% | 54.2% after the tree (**open**) | `make check-utilization` on `cts_first` |
-| Clock gating | at least 90% of flip-flops | 97.0% | `make check-clock-gates` on `cts_first` |
-| Placed instances | about 32,000 (estimate) | 112,899 after the tree (**far over**) | `cts_first`, f13e66b |
-| Control outputs known after reset | none unknown | `m_axis_tlast`, `m_axis_tuser` unknown on `cts_first`; reset added in the RTL at cd3a402, not yet run on a netlist (**open**) | `make check-reset` on `cts_first` |
-| BIST on the netlist | every macro passes, a stuck bit sets its own fail bit | passes, stuck bit sets bit 5 alone | `make check-bist` on `cts_first` |
-| No macro enabled in idle | every MEN low | `u_basis0`, `u_basis1` hold `A_MEN` and `A_REN` high on `cts_first`, no access; the tracker's gate now stays open one cycle after the last launch in the RTL at 52b756a, not yet run on a netlist (**open**) | `make check-bist` on `cts_first` |
+| Scan | 8 chains within one flop | 5 x 1,423 and 3 x 1,422, every chain shifts | `make check-scan` on `cts_spread`, 3eb8af4 |
+| Setup after the tree, slow corner (func, mbist) | no negative slack at sign-off | -0.463 ns, TNS -9.1 ns (**open**) | `cts_spread`, 3eb8af4 |
+| Setup after global routing and repair | no negative slack at sign-off | -0.779 ns, TNS -79.7 ns (**open**) | `grt_spread`, 3eb8af4 |
+| Hold after the tree, both corners, every mode | no negative slack | +0.050 ns; -0.90 ns with global-route parasitics before repair (**open**) | `cts_spread`, `grt_spread`, 3eb8af4 |
+| Clock insertion, slow corner | at most 3.0 ns, macros included | 2.74 ns at a register, 2.59 ns at a macro (estimate) | `make check-clock-tree` on `cts_spread` |
+| Skew at port registers | within 500 ps of the mean | spread 0.20 ns, none beyond 300 ps (estimate) | `make check-clock-tree` on `cts_spread` |
+| Utilization of cells and macros | 52% | 51.2% after the tree | `make check-utilization` on `cts_spread` |
+| Clock gating | at least 90% of flip-flops | 97.0% | `make check-clock-gates` on `cts_spread` |
+| Placed instances | about 32,000 (estimate) | 110,690 after the tree (**far over**) | `cts_spread`, 3eb8af4 |
+| Control outputs known after reset | none unknown | none unknown | `make check-reset` on `cts_spread` |
+| BIST on the netlist | every macro passes, a stuck bit sets its own fail bit | passes, stuck bit sets bit 5 alone | `make check-bist` on `cts_spread` |
+| No macro enabled in idle | every MEN low | 0 active pin-cycles in 12 memories | `make check-bist` on `cts_spread` |
 | Idle standard-cell power | at most 15% of acquisition | 7.4% (estimate) | `power_estimate_gated`, b1f38cb |
 | Tracking standard-cell power | at most 80% of acquisition | 85.7% (estimate, **open**) | `power_estimate_gated`, b1f38cb |
-| Global routing | no overflow | not converged (**open**) | `grt_trial`, f13e66b |
+| Global routing | no overflow | none after 24 extra iterations; incremental route after repair fails (**open**) | `grt_spread`, 3eb8af4 |
+| Netlist against the RTL (`signoff` `rtl`) | proved | 1,231 registers differ, since synthesis renames register bits (**open**) | `signoff --only rtl` on `cts_backs`, b99f55e |
 | IR drop, current density, DRC, LVS, antennas | see the specification | not run yet | |
 
-Power figures come from the synthesized netlist with the typical Liberty,
-no clock tree and a modelled bus wire load, so they are estimates, as are the
-clock figures, which use placement parasitics. The run records in `runs/` give
-the details (`runs/first_pass.rst` for this pass, `runs/clock_tree.rst` for
-the tree), and `runs/runs.csv` the table of runs. `signoff run --early` on the
-clock-tree database passed `sdc`, `constrained` and `exceptions` in every
-mode.
+The outline is 2,750.40 x 1,973.16 um (core 2,740.80 x 1,958.04 um,
+5.367 mm2), sized from the synthesized cells with scan times a growth of 1.26;
+after the tree the cells cover 1.79 mm2 and the macros 0.958 mm2 (run
+`cts_spread`). Power figures come from the synthesized netlist with the
+typical Liberty, no clock tree and a modelled bus wire load, so they are
+estimates, as are the clock figures, which use placement parasitics. The run
+records in `runs/` give the details (`runs/second_pass.rst` for this pass,
+`runs/first_pass.rst` and `runs/clock_tree.rst` before it), and
+`runs/runs.csv` the table of runs. On the clock-tree database of
+`cts_backs`, `signoff run --only` passed `size`, `structure`, `crossings`,
+`equiv` and `gatesim`, and failed `rtl`; `signoff run --early` passes `sdc`,
+`constrained` and `exceptions` in every mode in CI.
+
+Open, in order: the incremental route after post-route repair and the hold
+misses that global-route parasitics show, then detailed routing, the final
+database, GDS and the whole `signoff run`; setup closure (the tracker's
+operand selection and the covariance products are the worst paths); the
+synthesis change that lets `rtl` pass (recorded in `runs/second_pass.rst`,
+not yet in the flow); the tracking power ratio; the instance count.
 
 The block is flat, so the sign-off's flat timing across a hierarchy does not
 apply to it.
@@ -87,6 +104,7 @@ OpenROAD, Verilator, Python 3 with pytest, and the IHP SG13G2 kit in
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the placement check with its fault run |
 | `make place` | synthesis, floorplan, scan flops, power grid, placement and chain stitching into `build/flow/` |
 | `make cts` | the clock tree, its repair in the BIST mode and hold repair in shift, with a timing report per mode |
+| `make grt-trial` | global routing of the placed database before the tree, with the overflow binned by area (`scripts/congestion_map.py`) |
 | `make grt`, `make route`, `make final` | global routing with repair, antenna diodes and fill; detailed routing; the final database, DEF and netlist |
 | `make gds`, `make views` | the GDS from the final DEF, and the hand-off views (netlists, abstract LEF, Liberty and SPEF per corner, SDC per mode) |
 | `make signoff` | everything to GDS, then `signoff run signoff/modbury_sst.toml` |
@@ -98,4 +116,4 @@ OpenROAD, Verilator, Python 3 with pytest, and the IHP SG13G2 kit in
 
 Each check of the project's own has a `-fault` target that plants a fault
 and must fail. Each flow stage reruns only when the content of its inputs
-changes, with four threads (eight for routing).
+changes, with four threads (eight for global routing, twelve for detailed routing).
