@@ -19,4 +19,4 @@ cts_backs,b99f55e,clock tree,-1.021,-32.863,0.050,,,5.367,,,,second_pass.rst
 grt_backs,b99f55e,global route,,,,not converged,,5.367,,,,second_pass.rst
 place_spread,3eb8af4,placement,-0.173,-0.321,-0.709,,,5.367,1.497,45.7,99040,second_pass.rst
 cts_spread,3eb8af4,clock tree,-0.463,-9.085,0.050,,,5.367,1.790,51.2,110690,second_pass.rst
-grt_spread,3eb8af4,global route,-0.779,-79.7,-0.90,0 (incremental route failed),,5.367,,,,second_pass.rst
+grt_spread,3eb8af4,global route,-0.779,-79.7,-0.90,0 (hold repair stopped, GRT-0232),,5.367,,,,second_pass.rst

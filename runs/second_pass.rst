@@ -21,8 +21,8 @@ Run                 Commit    Result
 ``grt_backs``       b99f55e   not converged after 100 extra iterations, stopped
 ``place_spread``    3eb8af4   density 0.60 and one site of padding: WNS -0.173 ns
 ``cts_spread``      3eb8af4   WNS -0.463 ns, TNS -9.1 ns, hold +0.050 ns in every mode
-``grt_spread``      3eb8af4   no overflow after 24 extra iterations; the incremental route
-                              after repair stopped with GRT-0232
+``grt_spread``      3eb8af4   no overflow after 24 extra iterations; hold repair after it
+                              stopped with GRT-0232
 =================== ========= ================================================================
 
 Floorplan
@@ -187,8 +187,12 @@ and repair recovered most of the setup loss:
    [INFO RSZ-0046] Found 930 endpoints with hold violations.
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
-The incremental route that follows the repair and legalization stopped with
-GRT-0232, so there is no routed database yet. The 0.9 ns hold misses with
+The stage then stopped with GRT-0232 inside the hold repair
+(``flow/grt.tcl`` line 53, ``repair_timing -hold``), which reroutes
+incrementally as it inserts buffers, so there is no routed database yet. A
+rerun with ``-allow_congestion`` on the closing incremental route stopped at
+the same command with the same error, so the next pass must repair hold
+outside the incremental session, or with fewer buffers. The 0.9 ns hold misses with
 global-route parasitics, against +0.05 ns after the tree, are not explained
 yet; the clock nets' estimated wiring is the first suspect.
 

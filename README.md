@@ -24,8 +24,8 @@ dark grey, clock and repair buffers in light grey.
 
 The RTL, the reference model, the testbench, the scan chains and the flow
 through global routing are in place. The design is **not signed off**: global
-routing of the clock-tree database converges with no overflow, but the
-incremental route after the repair that follows it stops with GRT-0232, so
+routing of the clock-tree database converges with no overflow, but the hold
+repair that follows it, which reroutes incrementally, stops with GRT-0232, so
 there is no routed database, GDS, or whole `signoff run` yet. Routing,
 antennas, IR drop, current density, DRC, LVS, extraction and the
 final-netlist simulations have no figure yet.
@@ -53,7 +53,7 @@ a review or a failing test.
 | No macro enabled in idle | every MEN low | 0 active pin-cycles in 12 memories | `make check-bist` on `cts_spread` |
 | Idle standard-cell power | at most 15% of acquisition | 7.4% (estimate) | `power_estimate_gated`, b1f38cb |
 | Tracking standard-cell power | at most 80% of acquisition | 85.7% (estimate, **open**) | `power_estimate_gated`, b1f38cb |
-| Global routing | no overflow | none after 24 extra iterations; incremental route after repair fails (**open**) | `grt_spread`, 3eb8af4 |
+| Global routing | no overflow | none after 24 extra iterations; hold repair after it stops with GRT-0232 (**open**) | `grt_spread`, 3eb8af4 |
 | Netlist against the RTL (`signoff` `rtl`) | proved | 1,231 registers differ, since synthesis renames register bits (**open**) | `signoff --only rtl` on `cts_backs`, b99f55e |
 | IR drop, current density, DRC, LVS, antennas | see the specification | not run yet | |
 
@@ -70,7 +70,7 @@ records in `runs/` give the details (`runs/second_pass.rst` for this pass,
 `equiv` and `gatesim`, and failed `rtl`; `signoff run --early` passes `sdc`,
 `constrained` and `exceptions` in every mode in CI.
 
-Open, in order: the incremental route after post-route repair and the hold
+Open, in order: the hold repair after global routing (GRT-0232) and the hold
 misses that global-route parasitics show, then detailed routing, the final
 database, GDS and the whole `signoff run`; setup closure (the tracker's
 operand selection and the covariance products are the worst paths); the
