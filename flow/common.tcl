@@ -163,3 +163,98 @@ proc repair_hold_on_routes {block tag} {
   report_worst_slack -min
   report_tns
 }
+
+# Buffer the long nets of gates that come in one drive strength
+# Complex gates such as a221oi, nand4, nand3b and xnor2 exist in one size
+# only, so a repair can't upsize them, and repair_timing left them driving
+# 50 to 100 fF of wire at slews of 1 to 2 ns: on the placed tracker the
+# addend select ran through five of them for 1.3 ns each. Each such gate whose
+# net spans at least min_hpwl um (half-perimeter) gets a buffer of the given
+# kind at its own place, which then drives the whole net. Returns the count.
+proc buffer_weak_drivers {block min_hpwl buffer_cell} {
+  set sizes [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(sg13g2_\w+?)_(\d+)$} [$master getName] -> base size]} {
+        dict lappend sizes $base $size
+      }
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set targets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [llength $xs] < 2} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock] || ![regexp {^(sg13g2_\w+?)_(\d+)$} [$master getName] -> base size]} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|inv|dlygate|\w*df|\w*lgcp|\w*dll)} $base] || [llength [dict get $sizes $base]] > 1} {
+      continue
+    }
+    set hpwl [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                     + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+    if {$hpwl >= $min_hpwl} {
+      lappend targets [list [$net getName] [$driver getInst]]
+    }
+  }
+  set count 0
+  foreach target $targets {
+    lassign $target net_name inst
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets $net_name] -buffer_name weak_drive_$count \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr count
+  }
+  puts "Weak drivers of long nets buffered: $count"
+  return $count
+}
+
+# Take out chains of rebuffer cells
+# repair_timing strings rebuffer cells in series, each driving only the next,
+# on setup paths: 14 to 24 sg13g2_buf_1 on the worst placed tracker and
+# resolver paths, 1.5 to 3 ns of pure delay. Every rebuffer cell whose one
+# load is another rebuffer cell goes; the last of each chain stays. Returns
+# the count; nothing is removed when none is found, since remove_buffers
+# without names strips every buffer.
+proc remove_rebuffer_chains {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  puts "Chained rebuffer cells removed: [llength $names]"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}

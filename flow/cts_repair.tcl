@@ -47,6 +47,8 @@ report_clock_latency
 # the 700 failing endpoints took longer than 25 minutes.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -repair_tns 0 -max_passes $setup_repair_passes
+# Rebuffer chains are pure delay on the paths they sit on (flow/common.tcl)
+remove_rebuffer_chains $block
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin

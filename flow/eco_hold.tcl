@@ -81,6 +81,8 @@ if {$mode eq "mbist"} {
   # -2.75 ns, against -0.89 ns on the global-route estimate.
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -repair_tns 0 -max_passes $setup_repair_passes
+  # Rebuffer chains are pure delay on the paths they sit on (flow/common.tcl)
+  remove_rebuffer_chains $block
 }
 repair_timing -hold -hold_margin $hold_margin
 

@@ -55,6 +55,8 @@ report_worst_slack -min
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -repair_tns 0 -max_passes $setup_repair_passes
+# Rebuffer chains are pure delay on the paths they sit on (flow/common.tcl)
+remove_rebuffer_chains $block
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/grt_incremental.rpt
 

@@ -50,6 +50,12 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 # Legalize
 detailed_placement
 
+# Buffer the long nets of single-size gates
+# On the placed netlist of the fourth run this took WNS from -1.26 to
+# -0.54 ns before any setup repair (runs/fifth_pass.rst).
+buffer_weak_drivers $block $weak_driver_hpwl $weak_driver_buffer
+detailed_placement
+
 # Repair setup, the worst endpoint first and then all of them
 # The second pass took the total negative slack from 41 ns to 6 ns after the
 # first had settled the worst paths.
@@ -58,6 +64,15 @@ repair_timing -setup -repair_tns 0
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+detailed_placement
+
+# Take out the rebuffer chains, and repair again without buffering, which
+# would string new ones
+if {[remove_rebuffer_chains $block] > 0} {
+  detailed_placement
+}
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -sequence $setup_repair_sequence
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -100,6 +100,13 @@ set place_padding_sites 1
 set timing_driven 0
 set scan_chains 8
 set scan_column_width 40.0
+# Gates that come in one drive strength get a buffer on nets of this
+# half-perimeter (um) and more
+set weak_driver_hpwl 150.0
+set weak_driver_buffer sg13g2_buf_4
+# Setup repair after the rebuffer chains are taken out: no buffering move,
+# which strings them
+set setup_repair_sequence "unbuffer,sizeup,swap,clone"
 
 # Clock tree
 set cts_root_buffer sg13g2_buf_16
