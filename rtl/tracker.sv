@@ -292,6 +292,29 @@ module tracker #(
   localparam logic [3:0] SIGNS_NEGATIVE_CONJUGATE_B = 4'b1101;
   localparam logic [3:0] SIGNS_NEGATIVE = 4'b1011;
 
+  // Radix-4 Booth digits of a 17-bit multiplier: select the multiplicand
+  // once or twice, and negate (the sign of the digit, flipped to subtract)
+  typedef struct packed {
+    logic [8:0] one;
+    logic [8:0] two;
+    logic [8:0] negative;
+  } booth_t;
+
+  function automatic booth_t booth_encode(logic [16:0] value, logic flip);
+    booth_t      booth;
+    logic [17:0] multiplier;
+    multiplier = 18'($signed(value));
+    for (int digit = 0; digit < 9; digit++) begin
+      logic below;
+      below = digit == 0 ? 1'b0 : multiplier[2*digit-1];
+      booth.one[digit] = multiplier[2*digit] ^ below;
+      booth.two[digit] = (multiplier[2*digit+1] & !multiplier[2*digit] & !below)
+                         | (!multiplier[2*digit+1] & multiplier[2*digit] & below);
+      booth.negative[digit] = multiplier[2*digit+1] ^ flip;
+    end
+    return booth;
+  endfunction
+
   // One-hot addend selects
   localparam int SELECT_RE = 0;
   localparam int SELECT_IM = 7;
@@ -1017,9 +1040,9 @@ module tracker #(
   logic        gain_fresh;
   logic [16:0] multiplier_first;
   logic [16:0] multiplier_second;
-  logic        flip_first;
-  logic        flip_second;
   logic [1:0]  flip_later;
+  booth_t      booth_first;
+  booth_t      booth_second;
   logic        load;
   logic        load_a;
   logic [31:0] next_a_re;
@@ -1243,17 +1266,19 @@ module tracker #(
       operand_a_im <= next_a_im;
     end
     // Swap the multipliers for the imaginary pass
+    // The Booth digits are encoded as the multipliers load, so that the
+    // encoding and its fanout to the partial-product rows stay off the tree
     if (load) begin
       multiplier_first <= next_b_re;
       multiplier_second <= next_b_im;
-      flip_first <= next_signs[3];
-      flip_second <= next_signs[2];
+      booth_first <= booth_encode(next_b_re, next_signs[3]);
+      booth_second <= booth_encode(next_b_im, next_signs[2]);
       flip_later <= next_signs[1:0];
     end else if (second_pass) begin
       multiplier_first <= multiplier_second;
       multiplier_second <= multiplier_first;
-      flip_first <= flip_later[1];
-      flip_second <= flip_later[0];
+      booth_first <= booth_encode(multiplier_second, flip_later[1]);
+      booth_second <= booth_encode(multiplier_first, flip_later[0]);
     end
 
     // Hold the weights of a published row and the first sum of a basis row
@@ -1385,24 +1410,19 @@ module tracker #(
     logic [1:0] last_negative;
     for (int product = 0; product < 2; product++) begin
       logic [33:0] multiplicand;
-      logic [17:0] multiplier;
-      logic        flip;
+      booth_t      booth;
       logic        carried;
       multiplicand = 34'($signed(product == 0 ? operand_a_re : operand_a_im));
-      multiplier = 18'($signed(product == 0 ? multiplier_first : multiplier_second));
-      flip = product == 0 ? flip_first : flip_second;
+      booth = product == 0 ? booth_first : booth_second;
       carried = 1'b0;
       for (int digit = 0; digit < 9; digit++) begin
-        logic        below;
         logic        one;
         logic        two;
         logic        negative;
         logic [33:0] field;
-        below = digit == 0 ? 1'b0 : multiplier[2*digit-1];
-        one = multiplier[2*digit] ^ below;
-        two = (multiplier[2*digit+1] & !multiplier[2*digit] & !below)
-              | (!multiplier[2*digit+1] & multiplier[2*digit] & below);
-        negative = multiplier[2*digit+1] ^ flip;
+        one = booth.one[digit];
+        two = booth.two[digit];
+        negative = booth.negative[digit];
         field = one ? multiplicand : (two ? {multiplicand[32:0], 1'b0} : 34'd0);
         field = field ^ {34{negative}};
         field[33] = !field[33];
