@@ -36,3 +36,8 @@ cts_fourth,b998966,clock tree,-0.76,-25.22,0.04,,,5.367,,51,,fourth_pass.rst
 grt_fourth,b998966,global route,-0.86,-32.88,0.02,0 after 10 iterations,,5.367,,52,,fourth_pass.rst
 route_fourth,b998966,detailed route and sign-off,-1.250,-23.48,-0.035,0,0 (density not checked),5.367,1.829,,,fourth_pass.rst
 eco_fourth,36f9f87,ECO routed from guides and sign-off,-0.582,-15.07,-0.012,0,0 (density not checked),5.367,1.835,52.05,113295,fourth_pass.rst
+place_booth,1475554,placement,-1.261,-11.67,,,,5.342,,46.0,98431,fifth_pass.rst
+weak_booth,trial,placement repair trial on place_booth,0.00,0.00,,,,5.342,,,,fifth_pass.rst
+weak_old,trial,placement repair trial on place_fourth,0.00,0.00,,,,5.367,,,,fifth_pass.rst
+weak_clone,trial,placement repair trial on the clean clone's placement,0.00,0.00,,,,5.367,,,,fifth_pass.rst
+place_fifth,1475554,placement,-0.088,-0.41,,,,5.342,1.5061,46.1,99115,fifth_pass.rst

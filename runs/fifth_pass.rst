@@ -1,0 +1,129 @@
+Fifth pass: weak drivers, rebuffer chains and the Booth digits
+==============================================================
+
+The fourth pass (``runs/fourth_pass.rst``) left placement at WNS -0.61 ns
+in the BIST mode with the wire models fitted to extraction, against the
+placed bar of -0.36 ns (5% of the 7.142 ns period), and a clean clone's
+fresh synthesis placed at -1.40 ns. This pass reads the worst placed paths
+of both, finds that most of their delay comes from the repairs rather than
+from the logic, changes the placement stage, takes one step of logic out of
+the tracker's multiplier tree, and runs the flow again.
+
+What the worst placed paths were made of
+----------------------------------------
+
+The paths were read in ``timing_place_mbist.rpt`` of ``place_fourth``
+(this run's netlist) and of the clean clone (``place_clone``, the CI clone of
+0e6ca4d).
+
+- ``place_fourth``, -0.614 ns, ``u_tracker.multiplier_second[3]`` to
+  ``product_carry[18]``, 46 stages: 14 ``rebuffer`` cells
+  (``sg13g2_buf_1``), each driving only the next, in series between two
+  gates of the tree, 1.5 ns in all. The third path,
+  ``reduce_step[0]`` to ``operand_a_re[23]`` (-0.362 ns), carried 20 such
+  cells (2.3 ns) and a ``sg13g2_nand2_1`` driving 0.155 pF (1.16 ns).
+- ``place_clone``, -1.396 ns, ``u_tracker.addend_select[3]`` to
+  ``addend_value[18]``, 16 stages: the addend's AND-OR chain through four
+  ``sg13g2_a221oi_1`` cells that drive 49 to 100 fF of wire each at slews of
+  1.0 to 2.0 ns, 0.8 to 1.4 ns a stage. Its resolver path (-0.682 ns) had a
+  ``sg13g2_a221oi_1`` on 99 fF (1.58 ns).
+
+``repair_timing`` strings the chains itself (they are named ``rebuffer``),
+and it does not mend the weak gates: ``a221oi``, ``nand4``, ``nand3b``,
+``xnor2`` and several other complex gates of the kit exist in one drive
+strength only, so they can't be upsized, and the buffering move was not
+applied to them.
+
+Trials
+------
+
+Each trial started from a database of the fourth run or of the clone, on 4
+threads.
+
+====================== ====================================================================
+Trial                  Result
+====================== ====================================================================
+``td``                 timing-driven global placement: stopped with ``[CRITICAL RSZ-2008]
+                       buffering pin u_resolver.cell_2200/X: wire step options empty`` in its
+                       second timing-driven iteration (the clone's netlist at
+                       ``u_resolver.cell_2197/Y``); rejected
+``td2``                the same with ``-keep_resize_below_overflow 0``: the same stop
+``td3``                the same with the delay cells and ``sg13g2_buf_1`` not used: the
+                       same stop at the same pin
+``nobuf``              setup repair without the buffering move, from the legalized
+                       placement before repair: WNS -0.63 ns, TNS -30.99 ns, against
+                       -0.614 and -8.47 with it; rejected
+``slew``               a 0.75 ns transition limit on the design for ``repair_design``: no
+                       progress after 20 minutes at the first iteration; stopped
+``rmbuf``              the 18,021 synthesis buffers removed before global placement: the
+                       scan stitching stopped, since ``scan_out[0]`` lost its buffer; not
+                       pursued
+``weak_booth``         on the placed database of the Booth netlist (below, -1.26 ns): a
+                       ``sg13g2_buf_4`` at each single-size gate whose net spans 150 um
+                       or more (864 nets): -0.54 ns, TNS -1.50 ns before any repair; then
+                       88 chained rebuffer cells removed: -0.08 ns; then setup repair
+                       without buffering: 0.00 ns, TNS 0.00 (with buffering and the
+                       chains removed again: -0.03 ns)
+``weak_old``           the same on ``place_fourth``: 911 buffers, -0.65 ns; 92 chained
+                       cells removed, -0.02 ns; repair, 0.00 ns
+``weak_clone``         the same on the clone's placement: 845 buffers, -1.40 to -0.18 ns;
+                       56 chained cells removed, -0.05 ns; repair, 0.00 ns
+====================== ====================================================================
+
+The placement stage (``flow/place.tcl``, acb0668) now buffers the long nets
+of single-size gates before the setup repair (``buffer_weak_drivers`` in
+``flow/common.tcl``, 150 um of half-perimeter, ``sg13g2_buf_4``), takes out
+every rebuffer cell whose one load is another rebuffer cell after it
+(``remove_rebuffer_chains``), and repairs setup once more without the
+buffering move. The setup repairs of the tree, global-route and ECO stages
+take out their chains too.
+
+The Booth digits
+----------------
+
+The multiplier path of ``place_fourth`` spent 1.9 ns from the multiplier
+register to the first partial-product select: the radix-4 Booth encoding
+and its fanout to the 34-bit rows. The tracker now encodes the digits as the
+multipliers load and keeps them in registers (``booth_first``,
+``booth_second``, 54 flops; 1475554). The encoding moves to the operand load
+path, whose logic had 4.6 ns once its chain of 20 rebuffer cells is
+discounted. The bench passes (15 of 15 items); ``signoff run --only
+lock,design,bench,coverage,mutants`` on 1475554 passes, with the same three
+survivors as before (30, 102 and 111 of this draw, ``runs/mutants.rst``).
+
+Synthesis of 1475554 (``booth``): 73,699 cells, 11,429 flops,
+1.1296 mm2, of which the tracker 33,438 cells and 0.4407 mm2 (the clone's
+synthesis of 0e6ca4d: 75,074, 11,381 and 1.1443 mm2, tracker 34,214 and
+0.4501 mm2). With the old placement stage the Booth netlist placed at
+-1.261 ns (TNS -11.67 ns), on the addend path again (``place_booth``).
+
+The fifth run
+-------------
+
+The flow ran from the synthesized netlist of ``booth`` (its inputs
+unchanged), at 1475554, into ``build/flow``.
+
+::
+
+   place_fifth (make place, mbist and func)
+   Weak drivers of long nets buffered: 905
+   first setup pass                              WNS -0.448 ns
+   second pass, every endpoint                   WNS -0.092 ns
+   Chained rebuffer cells removed: 69
+   pass without buffering                        WNS -0.092 ns
+   place  func   wns   -0.088 ns  tns     -0.408 ns
+   place  mbist  wns   -0.088 ns  tns     -0.408 ns
+   unit             failing     worst stages  worst path
+   u_tracker              8    -0.088     22  u_tracker.published_select_reg/Q -> u_tracker.u_basis0.write_data_launch[3]_reg/D
+
+   core_um       2733.60 x 1954.26
+   cells         99115
+   cell_mm2      1.5061
+   macro_mm2     0.9577
+   utilization   46.1%
+
+The worst placed path is now the fanout of ``published_select``: a chain of
+eleven synthesis buffers, 3 ns, into the basis memory's write data. The
+picture is ``runs/placement_fifth.png`` (cells by unit: tracker green,
+resolver vermilion, covariance sky blue, ingress orange, egress pink,
+configuration yellow).

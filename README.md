@@ -33,8 +33,12 @@ below come from that run and from the project's own checks on its final
 database (`build/flow/final.odb`), unless a row names another run;
 `runs/fourth_pass.rst` tells how they came about.
 
-The RTL is frozen at 52b756a. Later RTL changes need a reason from a report,
-a review or a failing test.
+The RTL was frozen at 52b756a; later RTL changes need a reason from a report,
+a review or a failing test. Since then 1475554 encodes the tracker's Booth
+digits as its multipliers load, for the worst placed path of `place_fourth`
+(`runs/fifth_pass.rst`). The routed figures below are from `eco_fourth`,
+whose RTL is that of the freeze; the flow of the fifth pass, on 1475554, has
+so far been measured at placement (`place_fifth`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -45,6 +49,7 @@ a review or a failing test.
 | Mutants | 26 of 30, 14 of 20 in control | passes (2 of 2 items) | `signoff run`, `eco_fourth` |
 | Coverage | 90% of lines and branches | 99.38% of lines, 98.76% of branches | `signoff --only coverage`, 30e29c9 |
 | Scan | 8 chains within one flop | 5 x 1,423 and 3 x 1,422; every chain shifts on the final netlist | `make check-scan`, `eco_fourth` |
+| Placed setup, slow corner, `func` and `mbist` | within 5% of the period (WNS no worse than -0.36 ns) | -0.088 ns, TNS -0.41 ns on 8 endpoints (-0.61 ns on `place_fourth`, b998966) | `make place`, `place_fifth`, 1475554 |
 | Setup, slow corner, extracted | no negative slack | -0.582 ns, 108 of 25,253 endpoints, 15.07 ns in all (**open**; -2.640 ns on `route_third`) | `signoff run`, `eco_fourth` |
 | Recovery, slow corner | no negative slack | met (-0.595 ns on `route_third`) | `signoff run`, `eco_fourth` |
 | Hold, every mode | no negative slack | -0.012 ns at the slow corner on one endpoint (**open**); fast-corner hold and output hold met (-1.202 ns on `route_third`) | `signoff run`, `eco_fourth` |
