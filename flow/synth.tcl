@@ -46,7 +46,13 @@ clockgate -pos $clock_gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $clock_g
 yosys rename -enumerate -pattern clock_gate_% t:$clock_gate_cell c:\$* %i
 
 # Name registers after their outputs
+# splitnets keys its work by the wires' addresses in memory, and two runs'
+# designs first differed just after it: the module's wires came out in
+# another order from run to run, and ABC's result follows that order. sort
+# puts every object in name order, and two runs then wrote the same netlist
+# byte for byte (runs/fifth_pass.rst).
 splitnets
+sort
 yosys rename -wire -suffix _reg t:\$_*DFF*
 
 # Map registers and logic at the slow corner
@@ -99,6 +105,7 @@ yosys cd
 # Tie constants and write the netlist
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 splitnets
+sort
 opt_clean -purge
 insbuf -buf sg13g2_buf_1 A X
 tee -o $flow_dir/synth_check.rpt check -assert -mapped

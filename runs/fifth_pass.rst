@@ -127,3 +127,35 @@ eleven synthesis buffers, 3 ns, into the basis memory's write data. The
 picture is ``runs/placement_fifth.png`` (cells by unit: tracker green,
 resolver vermilion, covariance sky blue, ingress orange, egress pink,
 configuration yellow).
+
+Synthesis that repeats
+----------------------
+
+Three syntheses of 1475554 (``synth_rep1`` to ``synth_rep3``, the last with
+``read_slang --threads 1``) each gave 73,699 cells, 11,429 flops and
+1.1296 mm2, and three different ``synth.v`` files (36,118 lines of
+difference between two of them, all in names and order). Two runs that
+wrote the design after each step (``synth_rep5``, ``synth_rep6``) were the
+same up to the clock gates, and first differed after ``splitnets``,
+``rename`` and ``dfflibmap``: the module's wires were in another order, and
+ABC's result followed it. ``splitnets`` keeps its work in a map keyed by the
+wires' addresses in memory. With ``sort`` after each ``splitnets``
+(``flow/synth.tcl``), two runs (``synth_rep7``, ``synth_rep8``) wrote the
+same netlist byte for byte: 73,985 cells, 11,428 flops, 1.1420 mm2. That
+netlist differs from the one that the fifth run placed, which came from a
+synthesis before the change.
+
+Placement of the repeatable netlist, and of a clean clone
+---------------------------------------------------------
+
+``place_sorted``: ``make place`` with the sorted synthesis (73,985 cells),
+into a folder of its own: 877 weak drivers buffered, 90 chained rebuffer
+cells removed, WNS 0.000 ns and TNS 0.000 ns in ``func`` and ``mbist``;
+core 2,740.80 x 1,958.04 um, 99,352 cells, 1.5173 mm2, 46.1%.
+
+``place_ci8``: ``.ci/run`` with an empty HOME in a clean clone of 1475554,
+whose own synthesis (before the sort) differs from the fifth run's: the
+checks passed (rc 0; bench 15 of 15, mutants 2 of 2, early sign-off
+``exceptions``, ``constrained`` and ``sdc`` pass, placement check passes
+and fails on its flipped macro as it must), and placement read WNS
++0.001 ns, TNS 0.000 ns.

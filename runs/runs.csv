@@ -41,3 +41,5 @@ weak_booth,trial,placement repair trial on place_booth,0.00,0.00,,,,5.342,,,,fif
 weak_old,trial,placement repair trial on place_fourth,0.00,0.00,,,,5.367,,,,fifth_pass.rst
 weak_clone,trial,placement repair trial on the clean clone's placement,0.00,0.00,,,,5.367,,,,fifth_pass.rst
 place_fifth,1475554,placement,-0.088,-0.41,,,,5.342,1.5061,46.1,99115,fifth_pass.rst
+place_sorted,sort in synthesis (on 1475554),placement,0.000,0.000,,,,5.367,1.5173,46.1,99352,fifth_pass.rst
+place_ci8,1475554 (clean clone),placement,0.001,0.000,,,,5.342,,46.1,,fifth_pass.rst
