@@ -49,7 +49,7 @@ so far been measured at placement (`place_fifth`).
 | Mutants | 26 of 30, 14 of 20 in control | passes (2 of 2 items) | `signoff run`, `eco_fourth` |
 | Coverage | 90% of lines and branches | 99.38% of lines, 98.76% of branches | `signoff --only coverage`, 30e29c9 |
 | Scan | 8 chains within one flop | 5 x 1,423 and 3 x 1,422; every chain shifts on the final netlist | `make check-scan`, `eco_fourth` |
-| Placed setup, slow corner, `func` and `mbist` | within 5% of the period (WNS no worse than -0.36 ns) | -0.088 ns, TNS -0.41 ns on 8 endpoints (-0.61 ns on `place_fourth`, b998966) | `make place`, `place_fifth`, 1475554 |
+| Placed setup, slow corner, `func` and `mbist` | within 5% of the period (WNS no worse than -0.36 ns) | -0.088 ns, TNS -0.41 ns on 8 endpoints (-0.61 ns on `place_fourth`, b998966); 0.000 ns on the repeatable netlist (`place_sorted`, ce8364c) and +0.001 ns in the clean-clone CI of 1475554 (`place_ci8`) | `make place`, `place_fifth`, 1475554 |
 | Setup, slow corner, extracted | no negative slack | -0.582 ns, 108 of 25,253 endpoints, 15.07 ns in all (**open**; -2.640 ns on `route_third`) | `signoff run`, `eco_fourth` |
 | Recovery, slow corner | no negative slack | met (-0.595 ns on `route_third`) | `signoff run`, `eco_fourth` |
 | Hold, every mode | no negative slack | -0.012 ns at the slow corner on one endpoint (**open**); fast-corner hold and output hold met (-1.202 ns on `route_third`) | `signoff run`, `eco_fourth` |
@@ -94,11 +94,12 @@ detours around congestion; the project's own 300 ps port-skew bar at the
 egress output registers; utilization 0.05 points over 52%; the current
 density of the Metal1 VSS rails beside the west tap; the tracking power
 ratio (82.4%); the synthesis change that lets `rtl` pass; the instance
-count; antenna diodes beside the macros' inputs before global routing (not
-done); and repeatability: synthesis does not give the same `synth.v` byte
-for byte from run to run, and a clean rebuild's placement read WNS
--1.41 ns where this run's read -0.60 ns (`runs/fourth_pass.rst`), so its
-sign-off figures can differ from the ones above.
+count; and antenna diodes beside the macros' inputs before global routing (not
+done). Synthesis now gives the same `synth.v` byte for byte from run to run
+(ce8364c, `sort` after `splitnets`); the runs recorded here used netlists
+from before that change, so a clean `make` rebuilds the same design and flow
+on another netlist, whose layout and sign-off figures were measured only at
+placement (`place_sorted`: WNS 0.000 ns, `runs/fifth_pass.rst`).
 
 The block is flat, so the sign-off's flat timing across a hierarchy does not
 apply to it.
