@@ -159,3 +159,8 @@ checks passed (rc 0; bench 15 of 15, mutants 2 of 2, early sign-off
 ``exceptions``, ``constrained`` and ``sdc`` pass, placement check passes
 and fails on its flipped macro as it must), and placement read WNS
 +0.001 ns, TNS 0.000 ns.
+
+``place_ci9``: ``.ci/run`` with an empty HOME in a clean clone of ce8364c
+passed (rc 0). Its synthesis wrote the same ``synth.v`` as ``place_sorted``
+(MD5 8cdd45d6e141d7330fd680c08a072237 in both), and its placement read WNS
+0.000 ns, TNS 0.000 ns in ``func`` and ``mbist``, as ``place_sorted`` did.

@@ -43,3 +43,4 @@ weak_clone,trial,placement repair trial on the clean clone's placement,0.00,0.00
 place_fifth,1475554,placement,-0.088,-0.41,,,,5.342,1.5061,46.1,99115,fifth_pass.rst
 place_sorted,sort in synthesis (on 1475554),placement,0.000,0.000,,,,5.367,1.5173,46.1,99352,fifth_pass.rst
 place_ci8,1475554 (clean clone),placement,0.001,0.000,,,,5.342,,46.1,,fifth_pass.rst
+place_ci9,ce8364c (clean clone),placement,0.000,0.000,,,,5.367,,46.1,,fifth_pass.rst
