@@ -164,3 +164,58 @@ and fails on its flipped macro as it must), and placement read WNS
 passed (rc 0). Its synthesis wrote the same ``synth.v`` as ``place_sorted``
 (MD5 8cdd45d6e141d7330fd680c08a072237 in both), and its placement read WNS
 0.000 ns, TNS 0.000 ns in ``func`` and ``mbist``, as ``place_sorted`` did.
+
+Routed, and sign-off
+--------------------
+
+The run went on from ``place_fifth`` (``make final``, 1475554 with the
+flow of acb0668; the GDS streamed by ``flow/stream_gds.py`` from its DEF):
+
+::
+
+   cts_fifth      WNS -0.35 ns, TNS -12.33 ns, hold +0.05 ns (cts 61 s, repair 236 s, shift 55 s)
+   grt_fifth      0 overflow after 17 extra iterations; after setup and hold repair
+                  WNS -0.74 ns, TNS -21.30 ns, hold +0.03 ns (503 s, shift 142 s)
+   route_fifth    detailed route 3,283 s on 12 threads, 0 violations, 5 antenna nets left
+   eco_fifth      extracted before the repair: WNS -0.56 ns, TNS -17.43 ns, hold -0.03 ns;
+                  after it (own view) -0.25 ns, TNS -11.27 ns; 3 chained rebuffer cells
+                  taken out; routed again from the guides in 3,255 s: 0 violations,
+                  0 antenna violations
+
+``signoff run signoff/modbury_sst.toml -j 12 --record`` on the final
+database (``eco_fifth``):
+
+::
+
+   SIGNOFF FAIL modbury_sst (not signed off): 23 passed; failed: ir, parasitics;
+   open: rtl, slack, clocks, electrical
+
+- slack: setup -0.311 ns at the slow corner, 58 of 25,310 endpoints, 5.19 ns
+  in all (eco_fourth: -0.582 ns, 108, 15.07 ns); the worst path runs from
+  ``u_tracker.published_select`` through its chain of synthesis buffers into
+  ``u_basis0.write_data_launch[63]``. Hold -0.015 ns at the fast corner on
+  2 endpoints (steering-memory data inputs).
+- electrical: 5 macro pins over their slew limit (worst
+  ``g_steer[2]`` ``A_BIST_ADDR[4]``, 0.805 ns against 0.595 ns) and one
+  register output at 348.5 fF against 300 fF.
+- clocks: clock-pin slew at typical 459.0 ps on 70 of 11,429 pins.
+- parasitics: ``net16588`` (8 loads of ``fanout16589``, about 10 um across)
+  has capacitance but no resistance in the extraction at every corner. LVS
+  passes, so the net is connected. The project's power-ratio check stops on
+  the same net (``no parasitics at fanout16589/X``), as it must.
+- ir: the configuration's tap points are those of the outline of a clean
+  make; this run's outline, sized from its own synthesis, is 7.2 um
+  narrower, and the east sources lay on no strap ("power.sources:
+  ['TopMetal1', 2466.36, 986.58] lies on no wire of VDD"). With this run's
+  tap points (``signoff/fifth_taps.toml``, --only power,ir) both pass:
+  117.1 mW, static drop within the limit.
+- DRC (4,006 s, density not checked), LVS, routing, antenna, grid, macros,
+  equiv, gatesim, crossings, corners, bench, coverage and mutants pass.
+
+Own checks on ``eco_fifth``: utilization 51.9% (passes, 1.8161 mm2 of cells
+and 0.9577 mm2 of macros, 111,920 cells); clock gating 97.0%; clock
+insertion 2.561 ns (register) and 2.019 ns (macro), within 3.0 ns; port skew
+fails its own 300 ps bar (clk spread 0.533 ns, 66 egress registers); scan,
+reset and BIST on the final netlist pass. The power ratios and current
+density were not measured on this run. The picture is
+``runs/routed_fifth.png``.

@@ -44,3 +44,7 @@ place_fifth,1475554,placement,-0.088,-0.41,,,,5.342,1.5061,46.1,99115,fifth_pass
 place_sorted,sort in synthesis (on 1475554),placement,0.000,0.000,,,,5.367,1.5173,46.1,99352,fifth_pass.rst
 place_ci8,1475554 (clean clone),placement,0.001,0.000,,,,5.342,,46.1,,fifth_pass.rst
 place_ci9,ce8364c (clean clone),placement,0.000,0.000,,,,5.367,,46.1,,fifth_pass.rst
+cts_fifth,1475554,clock tree,-0.35,-12.33,0.05,,,5.342,,,,fifth_pass.rst
+grt_fifth,1475554,global route,-0.74,-21.30,0.03,0 after 17 iterations,,5.342,,,,fifth_pass.rst
+route_fifth,1475554,detailed route (extracted in the ECO),-0.56,-17.43,-0.03,0,0,5.342,,,,fifth_pass.rst
+eco_fifth,1475554,ECO routed from guides and sign-off,-0.311,-5.19,-0.015,0,0 (density not checked),5.342,1.816,51.9,111920,fifth_pass.rst
