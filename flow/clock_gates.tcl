@@ -451,6 +451,48 @@ proc bypass_macro_delay_chains {block} {
 # Memories are left out (they run early on purpose), and so is the
 # desp_clk branch behind the ingress clock multiplexer. Returns the number
 # of buffers added.
+# Take out the tree builder's delay buffers
+# The builder pads early branches with chains of its delay buffers
+# (sg13g2_buf_16, named delaybuf_*) to match the latest branch on its own
+# wire model. On the finished tree they set the arrivals of most registers
+# by the latest branch, 6 to 12 cells deep, and clock 442 large buffers in
+# every mode. Each is taken out and its loads joined to its input, except
+# one that drives a memory's clock pin, which stays as that memory's driver.
+# The branches are balanced again afterwards towards the median
+# (balance_clock_tree). A trial on the seventh run's tree lowered the median
+# arrival from 3.52 to 2.99 ns and the latest from 4.23 to 3.89 ns
+# (placement estimate), and needed 970 hold buffers where 2,825 were placed.
+proc remove_clock_delay_buffers {block} {
+  set removed 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm X] getNet]
+    if {$in eq "NULL" || $out eq "NULL"} {
+      error "delay buffer [$inst getName] is not connected"
+    }
+    set drives_memory 0
+    foreach iterm [$out getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { set drives_memory 1 }
+    }
+    if {$drives_memory || [llength [$out getBTerms]]} {
+      incr kept
+      continue
+    }
+    foreach iterm [$out getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $in
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    incr removed
+  }
+  puts "Clock delay buffers removed: $removed, kept as memory drivers: $kept"
+  return $removed
+}
+
 proc balance_clock_tree {block root_net buffer_master step tolerance quantile max_chain skip_cell early_gates} {
   set dbu [$block getDbUnitsPerMicron]
   # register clock-pin arrivals

@@ -73,6 +73,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 buffer_clock_gate_outputs $block $cts_root_buffer $gate_drive_span
 split_wide_clock_buffers $block $clock_max_fanout
 bypass_macro_delay_chains $block
+remove_clock_delay_buffers $block
 set macro_clock_drivers [place_macro_clock_drivers $block $macro_halo $row_height]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -87,14 +88,10 @@ fix_macro_clock_drivers $block $macro_clock_drivers
 # Balance the branches on the tree as built
 # The tree builder balances on its own wire model, before the gate drivers,
 # splits and long-wire buffers above change the branches; the timer reads
-# the registers' arrivals on the finished tree. Late branches first lose
-# the builder's delay buffers that only they use, then early branches get
-# buffers, both towards the same target.
-foreach pass {1 2} {
-  estimate_parasitics -placement
-  trim_clock_tree $block clk $clock_trim_step $clock_balance_tolerance \
-    $clock_balance_quantile $clock_balance_skip $unit_gate_pattern
-}
+# the registers' arrivals on the finished tree. With the builder's delay
+# buffers taken out above, early branches get buffers towards the median.
+# (trim_clock_tree, which took delay buffers off late branches only, has
+# nothing left to take and is not run.)
 foreach step $clock_balance_steps {
   estimate_parasitics -placement
   balance_clock_tree $block clk $clock_balance_buffer $step $clock_balance_tolerance \

@@ -41,12 +41,15 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
-# Repair setup, then hold at both corners
-# Repair the worst path of each endpoint group only, in a bounded number of
-# passes: with every endpoint in view and both corners loaded, one pass over
-# the 700 failing endpoints took longer than 25 minutes.
+# Repair setup on every failing endpoint, then hold at both corners
+# With the worst path of each group alone in view (-repair_tns 0), the
+# seventh run's tree left 66 endpoints failing by up to 0.484 ns here and
+# the worst path's buffers unsized. On the tree without the builder's delay
+# buffers every failing endpoint took 10 minutes (808 at the start) and
+# left one at -0.005 ns. (With 700 failing endpoints, on the earlier trees,
+# one pass had taken longer than 25 minutes.)
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -repair_tns 0 -max_passes $setup_repair_passes
+repair_timing -setup -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
 # Rebuffer chains are pure delay on the paths they sit on (flow/common.tcl)
 remove_rebuffer_chains $block
 detailed_placement

@@ -117,6 +117,59 @@ proc isolate_macro_inputs {block buffer_master bar halo row_height} {
   return $added
 }
 
+# Drive each output that the extraction puts over its capacitance limit
+# through a large buffer beside it
+# The design repair judges a net's wire by its own estimate of the route.
+# In clean_seventh an sg13g2_nor2_2 drove one register 367 um away, and the
+# routed wire read 0.371 pF on the ECO's extraction (sign-off 0.348 pF,
+# limit 0.3 pF); the repair, estimating the straight route and finding no
+# larger nor2, left it. The buffer takes the wire and the gate drives only
+# the buffer. Returns the number of buffers added.
+proc buffer_heavy_outputs {block buffer_master} {
+  global flow_dir stage_out
+  set master [[ord::get_db] findMaster $buffer_master]
+  set report $flow_dir/${stage_out}_capacitance.rpt
+  report_check_types -max_capacitance -violators > $report
+  set added 0
+  set seen [dict create]
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    if {![regexp {^\s*(\S+)/(\w+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin]} continue
+    # each corner lists its own violators
+    if {[dict exists $seen $inst_name/$pin]} continue
+    dict set seen $inst_name/$pin 1
+    set iterm [$block findITerm "[string map {[ \\[ ] \\]} $inst_name]/$pin"]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm "$inst_name/$pin"]
+    }
+    if {$iterm eq "NULL"} {
+      error "capacitance report names $inst_name/$pin, which is not in the layout"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} continue
+    if {[llength [$net getBTerms]]} continue
+    set inst [$iterm getInst]
+    set name [unique_name $block "heavy_output_${added}"]
+    set buffer [odb::dbInst_create $block $master $name]
+    set far [odb::dbNet_create $block "${name}_net"]
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      $load disconnect
+      $load connect $far
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $far
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "Capacitance: $inst_name/$pin drives the routed wire through $name"
+    incr added
+  }
+  puts "Heavy outputs buffered: $added"
+  return $added
+}
+
 # Repair hold
 # The nets that the repair adds have no parasitics until they are routed;
 # hold buffers are small and near their loads, so that errs little.
@@ -142,7 +195,10 @@ if {$mode eq "mbist"} {
   # o21ai_1 outputs in the egress (4.1 ns slews) and read setup at
   # -2.75 ns, against -0.89 ns on the global-route estimate.
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  repair_timing -setup -repair_tns 0 -max_passes $setup_repair_passes
+  # Every failing endpoint: with the worst alone in view, clean_seventh's
+  # ECO left 81 endpoints, the worst with four sg13g2_buf_1 fanout buffers
+  # of 0.64 to 0.71 ns each in series, unsized
+  repair_timing -setup -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
   # Rebuffer chains are pure delay on the paths they sit on (flow/common.tcl)
   remove_rebuffer_chains $block
 }
@@ -153,6 +209,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # nets that the hold repair had changed after the slew repair.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 isolate_macro_inputs $block $weak_driver_buffer $macro_pin_slew_bar $macro_halo $row_height
+buffer_heavy_outputs $block $heavy_output_buffer
 estimate_parasitics -placement
 read_parasitics
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -165,7 +165,12 @@ set clock_slew_bar 0.20
 # On the extracted layout: eco_fifth's repair at 0.05 ns left two steering
 # memory inputs 15 ps short at sign-off's fast corner
 set eco_hold_margin 0.08
+# Buffer that the ECO puts beside an output over its capacitance limit
+set heavy_output_buffer sg13g2_buf_8
 set setup_repair_passes 100
+# Share of the failing endpoints that setup repair works on after the tree
+# and in the ECO (percent); global routing repairs the worst alone
+set setup_repair_tns 100
 set hold_buffer sg13g2_dlygate4sd3_1
 
 # Routing
