@@ -198,7 +198,11 @@ if {$mode eq "mbist"} {
   # Every failing endpoint: with the worst alone in view, clean_seventh's
   # ECO left 81 endpoints, the worst with four sg13g2_buf_1 fanout buffers
   # of 0.64 to 0.71 ns each in series, unsized
-  repair_timing -setup -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
+  # No buffer is taken out here: with the incremental global router
+  # running, a removal stopped the repair with GRT-0703 (a pin with no
+  # route segment) on a trial on drt of clean_seventh.
+  repair_timing -setup -repair_tns $setup_repair_tns -max_passes $setup_repair_passes \
+    -sequence $eco_setup_repair_sequence
   # Rebuffer chains are pure delay on the paths they sit on (flow/common.tcl)
   remove_rebuffer_chains $block
 }
