@@ -39,7 +39,7 @@ final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.png
 # The stamp is rewritten only when the content changes, so a stage reruns
 # only when something it reads is different, not merely newer. Of the
 # settings, only the sections that the stage reads count.
-SECTIONS := Design|Kit views|Synthesis|Floorplan|Routing layers and tracks|Pins|Power grid|Placement|Clock tree|Routing|Wire parasitics
+SECTIONS := Design|Kit views|Synthesis|Floorplan|Routing layers and tracks|Pins|Power grid|Placement|Clock tree|Routing|Wire parasitics|ECO
 define stamp
 @mkdir -p $(FLOW_DIR)
 @{ echo "LANES=$(LANES)"; sha256sum $(1); \
@@ -128,7 +128,7 @@ $(FLOW_DIR)/drt.odb: $(FLOW_DIR)/drt.inputs
 # Timing repair on the extracted layout in the BIST and shift modes, then
 # the layout routed again from its global routes
 $(FLOW_DIR)/eco.inputs: FORCE | $(FLOW_DIR)/drt.odb
-	$(call stamp,$(FLOW_DIR)/drt.odb flow/eco_hold.tcl flow/eco_route.tcl flow/clock_gates.tcl $(COMMON) $(SDC),Clock tree|Routing|Wire parasitics)
+	$(call stamp,$(FLOW_DIR)/drt.odb flow/eco_hold.tcl flow/eco_route.tcl flow/clock_gates.tcl $(COMMON) $(SDC),Clock tree|Routing|Wire parasitics|ECO)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 	$(call run_stage,eco_mbist,MODE=mbist ECO_IN=drt ECO_OUT=eco_mbist $(OPENROAD_RUN) flow/eco_hold.tcl)

@@ -176,7 +176,7 @@ proc buffer_heavy_outputs {block buffer_master} {
 global_route -start_incremental -allow_congestion
 if {$mode eq "mbist"} {
   # Clock nets that routing detoured, before the data repairs see the tree
-  repair_clock_slews $block $clock_slew_bar $cts_root_buffer
+  repair_clock_slews $block $eco_clock_slew_bar $cts_root_buffer
   # Clock-gate outputs that legalization stretched: in eco_sixth a gate drove
   # 349.8 fF (limit 300) over 261 um to the top of its subtree
   buffer_clock_gate_outputs $block $cts_root_buffer $gate_drive_span
@@ -198,9 +198,6 @@ if {$mode eq "mbist"} {
   # Every failing endpoint: with the worst alone in view, clean_seventh's
   # ECO left 81 endpoints, the worst with four sg13g2_buf_1 fanout buffers
   # of 0.64 to 0.71 ns each in series, unsized
-  # No buffer is taken out here: with the incremental global router
-  # running, a removal stopped the repair with GRT-0703 (a pin with no
-  # route segment) on a trial on drt of clean_seventh.
   repair_timing -setup -repair_tns $setup_repair_tns -max_passes $setup_repair_passes \
     -sequence $eco_setup_repair_sequence
   # Rebuffer chains are pure delay on the paths they sit on (flow/common.tcl)

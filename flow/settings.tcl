@@ -121,8 +121,6 @@ set weak_driver_buffer sg13g2_buf_4
 # Setup repair after the rebuffer chains are taken out: no buffering move,
 # which strings them
 set setup_repair_sequence "unbuffer,sizeup,swap,clone"
-# In the ECO, whose global routes are updated incrementally: no removal
-set eco_setup_repair_sequence "sizeup,swap,buffer,clone,split"
 
 # Clock tree
 set cts_root_buffer sg13g2_buf_16
@@ -162,12 +160,8 @@ set clock_balance_steps {0.25 0.15}
 set clock_balance_max_chain 8
 set clock_balance_skip u_desp_clk_mux.u_mux
 # Clock-pin slew at the slow corner above which the ECO splits a clock net:
-# sign-off's 150 ps at typical, at the ratio of slow to typical slew on
-# routed clock nets and less 10%. Wire slews do not scale with the cells:
-# in clean_seventh u_resolver.steering_data_hold[53]_reg/CLK read 0.194 ns
-# at slow and 0.153 ns at typical (1.27 times), under the 0.20 ns bar that
-# assumed the cells' 1.5 times, and failed sign-off.
-set clock_slew_bar 0.17
+# sign-off's 150 ps at typical, at the slow cells' 1.5 times and less 10%
+set clock_slew_bar 0.20
 # On the extracted layout: eco_fifth's repair at 0.05 ns left two steering
 # memory inputs 15 ps short at sign-off's fast corner
 set eco_hold_margin 0.08
@@ -233,3 +227,17 @@ set eco_cap_margin 30
 # slow corner (0.5952 ns)
 set macro_pin_slew_bar 0.36
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+# ECO
+# Settings that only the ECO stage reads (flow/eco_hold.tcl). The clock-net
+# split there reads this bar, not the Clock tree section's clock_slew_bar.
+# Clock-pin slew at the slow corner above which the ECO splits a clock net:
+# sign-off's 150 ps at typical, at the ratio of slow to typical slew on
+# routed clock nets and less 10%. Wire slews do not scale with the cells:
+# in clean_seventh u_resolver.steering_data_hold[53]_reg/CLK read 0.194 ns
+# at slow and 0.153 ns at typical (1.27 times) and failed sign-off, under a
+# bar of 0.20 ns that took the cells' 1.5 times.
+set eco_clock_slew_bar 0.17
+# Setup repair moves in the ECO, whose global routes are updated
+# incrementally: no buffer removal, which stopped the repair with GRT-0703
+# (a pin with no route segment) on a trial on clean_seventh's drt
+set eco_setup_repair_sequence "sizeup,swap,buffer,clone,split"
