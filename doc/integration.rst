@@ -20,9 +20,10 @@ The physical tables in this guide are generated from the routed database by
 ``make integration-facts``, which writes ``doc/integration_facts.rst``, and
 are written again whenever the routed database changes. The figures that
 are quoted from run ``clean_seventh`` come from its sign-off reports and
-``runs/seventh_pass.rst``, and the few that still name run ``eco_sixth``
-come from that run's. Neither run is signed off, and the open items are
-listed in ``README.md``.
+``runs/seventh_pass.rst``. The bus, bus-clock and reciprocal tables are
+generated from the same run's sign-off reports by ``make
+integration-signoff``, which writes ``doc/integration_signoff.rst``. The
+run is not signed off, and the open items are listed in ``README.md``.
 
 Outline and pins
 ----------------
@@ -207,13 +208,9 @@ passing data while ``rst_n`` is low, while the block is stopped or idle and
 during BIST. Its stages are scan flip-flops on the chains, so in scan shift
 ``soft_out`` carries chain data.
 
-============================ ============ =============== ============ =========== ============== ==========
-Path, run ``eco_sixth``      Setup, slow  Setup, typical  Setup, fast  Hold, slow  Hold, typical  Hold, fast
-============================ ============ =============== ============ =========== ============== ==========
-``soft_in`` to stage 1       1.444        2.467           3.041        0.615       0.367          0.193
-stage 1 to stage 2           4.907        5.734           6.194        0.911       0.492          0.271
-stage 2 to ``soft_out``      1.954        2.810           3.272        0.909       0.513          0.329
-============================ ============ =============== ============ =========== ============== ==========
+.. include:: integration_signoff.rst
+   :start-after: .. begin bus-slack
+   :end-before: .. end bus-slack
 
 The slacks are sign-off's worst over the 129 bits in ``func``, in ns, and
 ``mbist`` reads the same. The stages sit at two thirds and one third of the
@@ -311,8 +308,8 @@ memory lies in the field, so the grid's Metal5 there is only the tap band
 along the centreline. Its two stages are held in that channel at two thirds and one
 third of the height, so each of its three segments spans about a third of
 the block. The bus routes mostly on Metal4, with little Metal5 and
-TopMetal1, and in run ``eco_sixth`` every bus path keeps at least 1.444 ns
-of setup slack and 0.193 ns of hold slack.
+TopMetal1. Sign-off's slack on every bus path is in the table under
+Soft-decision bus.
 
 The root clock gates against the bus's two cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,11 +317,13 @@ The root clock gates against the bus's two cycles
 Every unit has a root clock gate that stops its clock in idle. A bus stage
 behind such a gate would miss edges while it is closed, and ``soft_out``
 would no longer repeat ``soft_in`` two cycles later. The bus pipeline
-``u_bus`` therefore has no clock gate of any kind and no reset. The clock-gate check of run ``eco_sixth`` counts all 258 bus
-flip-flops as clocked straight from the ``clk`` port
-(``make check-clock-gates``), and sign-off clocks them at 3.185 to 3.474 ns
-at the slow corner, around the 3.246 ns mean that the port budgets count
-from.
+``u_bus`` therefore has no clock gate of any kind and no reset, and the
+project's clock-gate check counts all 258 bus flip-flops as clocked straight
+from the ``clk`` port (``make check-clock-gates``).
+
+.. include:: integration_signoff.rst
+   :start-after: .. begin bus-clock
+   :end-before: .. end bus-clock
 
 The tracker's reciprocal feeding its own update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -339,7 +338,10 @@ path needs more than one cycle, and the constraints hold no multicycle path.
 When det G is at or below the floor, the reciprocal is skipped, the basis is
 kept and ``STATUS.det_low`` is set. When the update has not finished at the block
 boundary, nothing is published and ``STATUS.late`` is set. The tracker's
-unit test finishes the update in slot 36 to 38 of 64, and in run
-``eco_sixth`` the reciprocal's worst setup slack is 0.506 ns at the slow
-corner. Both flags also appear in every report, so you can watch them in
-operation.
+unit test finishes the update in slot 36 to 38 of 64. Both flags also
+appear in every report, so you can watch them in operation. Sign-off's
+slacks on the reciprocal's paths:
+
+.. include:: integration_signoff.rst
+   :start-after: .. begin reciprocal
+   :end-before: .. end reciprocal

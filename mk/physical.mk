@@ -9,7 +9,8 @@ PHYSICAL_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 .PHONY: check-physical check-physical-fault \
   check-clock-tree check-clock-tree-fault check-utilization check-utilization-fault \
   check-clock-gates check-clock-gates-fault check-current-density check-current-density-fault \
-  check-current-density-case check-power-ratios check-power-ratios-fault check-power-units-fault physical-ir ir-summary integration-facts
+  check-current-density-case check-power-ratios check-power-ratios-fault check-power-units-fault physical-ir ir-summary integration-facts \
+  integration-signoff integration-signoff-fault
 
 # Run a check that must fail, and require its own failure line
 # $(1) command, $(2) text of the expected failure, $(3) the fault in words
@@ -145,6 +146,26 @@ FACTS_OUT ?= doc/integration_facts.rst
 integration-facts:
 	PHYSICAL_ODB=$(PHYSICAL_ODB) FACTS_OUT=$(FACTS_OUT) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/physical/block_facts.tcl
+
+# Sign-off's timing figures for doc/integration.rst (bus, bus clocking,
+# reciprocal), from the last sign-off run's reports
+SIGNOFF_OUT ?= build/signoff/modbury_sst
+SIGNOFF_FIGURES ?= doc/integration_signoff.rst
+
+integration-signoff:
+	@[ -n "$(RUN_NAME)" ] || { echo "SIGNOFF FIGURES FAIL: give RUN_NAME"; exit 1; }
+	$(PYTHON) scripts/physical/signoff_figures.py $(SIGNOFF_OUT) $(RUN_NAME) $(SIGNOFF_FIGURES)
+
+# The same reports with one bus path taken out of the slow corner
+integration-signoff-fault:
+	@rm -rf $(PHYSICAL_DIR)/figures-fault && mkdir -p $(PHYSICAL_DIR)/figures-fault
+	@for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  mkdir -p $(PHYSICAL_DIR)/figures-fault/timing/func/$$corner; \
+	  cp $(SIGNOFF_OUT)/timing/func/$$corner/sta.tsv $(PHYSICAL_DIR)/figures-fault/timing/func/$$corner/ || exit 1; done
+	@awk -F'\t' '!done && $$1 == "slack" && $$2 == "max" && $$7 ~ /^soft_in\[/ { done = 1; next } { print } END { exit !done }' \
+	  $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv > $(PHYSICAL_DIR)/figures-fault/timing/func/slow_1p08V_125C/sta.tsv \
+	  || { echo "$@ FAIL: no soft_in path in $(SIGNOFF_OUT)"; exit 1; }
+	$(call expect_failure,$(PYTHON) scripts/physical/signoff_figures.py $(PHYSICAL_DIR)/figures-fault fault $(PHYSICAL_DIR)/figures-fault/out.rst,SIGNOFF FIGURES FAIL: .* setup paths for,one bus path missing)
 
 # Every check, and every fault run
 check-physical: check-clock-tree check-utilization check-clock-gates check-current-density check-power-ratios
