@@ -18,8 +18,27 @@ source flow/common.tcl
 open_stage_corners eco_shift
 set block [ord::get_db_block]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+# Route globally again when the ECO's global routes did not come back
+# On clean_eighth eco_shift.odb held guides on every net that has pins to
+# join (97,145 of 97,482), but the global router read no routes from it
+# (grt::have_routes 0) after the two incremental sessions, where clean_seventh's
+# read them; the cause was not found. The layout is then routed globally
+# again from the ECO's placement, with the global-route stage's layer
+# adjustments, and stops on overflow as that stage does.
 if {![grt::have_routes]} {
-  error "the global routes are missing from eco_shift.odb"
+  puts "The global routes of eco_shift.odb are not readable; routing globally again"
+  dict for {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  file delete -force $flow_dir/eco_congestion.rpt
+  global_route -congestion_iterations $congestion_iterations \
+    -congestion_report_file $flow_dir/eco_congestion.rpt -allow_congestion -verbose
+  if {[file exists $flow_dir/eco_congestion.rpt] && [file size $flow_dir/eco_congestion.rpt] > 0} {
+    error "global routing of the ECO database overflows; see $flow_dir/eco_congestion.rpt"
+  }
+  if {![grt::have_routes]} {
+    error "the global routes are missing after routing eco_shift.odb globally again"
+  }
 }
 
 # Take every signal wire off
