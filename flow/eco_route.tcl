@@ -18,14 +18,31 @@ source flow/common.tcl
 open_stage_corners eco_shift
 set block [ord::get_db_block]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set readable_routes [grt::have_routes]
+
+# Take every signal wire off
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "Wires taken off $destroyed nets"
+
 # Route globally again when the ECO's global routes did not come back
 # On clean_eighth eco_shift.odb held guides on every net that has pins to
 # join (97,145 of 97,482), but the global router read no routes from it
 # (grt::have_routes 0) after the two incremental sessions, where clean_seventh's
 # read them; the cause was not found. The layout is then routed globally
-# again from the ECO's placement, with the global-route stage's layer
+# again from the ECO's placement once every wire is off (with wires on, the
+# global router takes a net as routed), with the global-route stage's layer
 # adjustments, and stops on overflow as that stage does.
-if {![grt::have_routes]} {
+if {!$readable_routes} {
   puts "The global routes of eco_shift.odb are not readable; routing globally again"
   dict for {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -41,19 +58,6 @@ if {![grt::have_routes]} {
   }
 }
 
-# Take every signal wire off
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "Wires taken off $destroyed nets"
 
 # Fill the rows again; the repair took the fill out
 filler_placement $fill_cells
