@@ -18,7 +18,43 @@ source flow/common.tcl
 open_stage_corners eco_shift
 set block [ord::get_db_block]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
-set readable_routes [grt::have_routes]
+# Route the ECO's nets globally again when the global routes do not come back
+# On clean_eighth eco_shift.odb held guides on every net with pins to join
+# (97,145 of 97,482), but the global router read no routes from it
+# (grt::have_routes 0) after the two incremental sessions, where
+# clean_seventh's read them; the cause was not found. With the routed wires
+# still on, the global router takes each wired net as routed and routes only
+# the nets that the ECO left without wires (2,261 there), so every other net
+# keeps the route that the ECO's extraction read. clean_eighth routed every
+# net globally again once the wires were off: the new routes moved the
+# parasitics under the ECO's repairs, and sign-off read -1.626 ns of setup on
+# 174 endpoints and hold misses at every corner (runs/eighth_pass.rst).
+if {![grt::have_routes]} {
+  puts "The global routes of eco_shift.odb are not readable; routing the unwired nets globally"
+  dict for {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  file delete -force $flow_dir/eco_congestion.rpt
+  global_route -congestion_iterations $congestion_iterations \
+    -congestion_report_file $flow_dir/eco_congestion.rpt -allow_congestion -verbose
+  if {[file exists $flow_dir/eco_congestion.rpt] && [file size $flow_dir/eco_congestion.rpt] > 0} {
+    error "global routing of the ECO's nets overflows; see $flow_dir/eco_congestion.rpt"
+  }
+  if {![grt::have_routes]} {
+    error "the global routes are missing after routing the ECO's nets globally"
+  }
+}
+# Every net with pins to join must have guides before the wires come off
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} { lappend unguided [$net getName] }
+}
+puts "Nets with pins to join and no guide: [llength $unguided]"
+if {[llength $unguided]} {
+  error "no global route for [llength $unguided] nets, first [lrange $unguided 0 4]"
+}
 
 # Take every signal wire off
 set destroyed 0
@@ -33,30 +69,6 @@ foreach net [$block getNets] {
   }
 }
 puts "Wires taken off $destroyed nets"
-
-# Route globally again when the ECO's global routes did not come back
-# On clean_eighth eco_shift.odb held guides on every net that has pins to
-# join (97,145 of 97,482), but the global router read no routes from it
-# (grt::have_routes 0) after the two incremental sessions, where clean_seventh's
-# read them; the cause was not found. The layout is then routed globally
-# again from the ECO's placement once every wire is off (with wires on, the
-# global router takes a net as routed), with the global-route stage's layer
-# adjustments, and stops on overflow as that stage does.
-if {!$readable_routes} {
-  puts "The global routes of eco_shift.odb are not readable; routing globally again"
-  dict for {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  file delete -force $flow_dir/eco_congestion.rpt
-  global_route -congestion_iterations $congestion_iterations \
-    -congestion_report_file $flow_dir/eco_congestion.rpt -allow_congestion -verbose
-  if {[file exists $flow_dir/eco_congestion.rpt] && [file size $flow_dir/eco_congestion.rpt] > 0} {
-    error "global routing of the ECO database overflows; see $flow_dir/eco_congestion.rpt"
-  }
-  if {![grt::have_routes]} {
-    error "the global routes are missing after routing eco_shift.odb globally again"
-  }
-}
 
 
 # Fill the rows again; the repair took the fill out

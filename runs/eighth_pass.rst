@@ -1,0 +1,59 @@
+Eighth pass: a clock tree without the builder's delay buffers
+=============================================================
+
+The seventh pass (``runs/seventh_pass.rst``) ended at clean_seventh with
+setup missing by 0.473 ns on 81 endpoints, clock insertion at 4.770 ns
+against the specification's 3.0 ns, and tracking power at 80.1% of
+acquisition. This pass changes the clock tree, the setup repair after the
+tree and in the ECO, and three ECO details, and runs the whole flow once
+from a clean clone with an empty build folder (``make signoff
+SIGNOFF_FLAGS=--record``, run ``clean_eighth``).
+
+Changes
+-------
+
+========================== ====================================================================
+Change                     Cause and effect
+========================== ====================================================================
+No builder delay buffers   The tree builder pads early branches with chains of
+                           ``sg13g2_buf_16`` delay buffers to match its latest branch on its
+                           own wire model. On the finished tree they set most registers'
+                           arrivals by the latest branch. All 292 are now taken out after the
+                           builder (14 that drive a memory's clock pin stay as its driver),
+                           and the branches are balanced towards the median with
+                           ``sg13g2_buf_4`` chains (``flow/clock_gates.tcl``,
+                           ``remove_clock_delay_buffers``). Arrivals after the balance run
+                           from 1.86 to 3.81 ns with a median of 3.04 ns (placement
+                           estimate), where clean_seventh's tree had a median of 3.52 ns and
+                           a latest arrival of 4.23 ns.
+Setup repair, every        After the tree and in the ECO the setup repair now works on every
+failing endpoint           failing endpoint (``setup_repair_tns`` 100). With the worst path
+                           of each group alone in view it had left 66 endpoints failing by up
+                           to 0.484 ns after the tree, and 75 by up to 0.392 ns in
+                           clean_seventh's ECO, where the worst path kept four unsized
+                           ``sg13g2_buf_1`` fanout buffers.
+ECO setup moves            The ECO's repair takes no buffer out: with the incremental global
+                           router running, a removal stopped a trial on clean_seventh's
+                           detailed route with GRT-0703 (a pin with no route segment).
+ECO clock-slew bar         The bar for splitting clock nets in the ECO is 0.17 ns at the slow
+                           corner, where it was 0.20 ns. The old bar took the cells' 1.5 times
+                           from typical to slow; on routed clock nets slews scale 1.27 times
+                           (clean_seventh's ``steering_data_hold[53]_reg/CLK``: 0.194 ns slow,
+                           0.153 ns typical, which failed sign-off's 150 ps).
+ECO heavy outputs          An output that the extraction puts over its capacitance limit is
+                           driven through an ``sg13g2_buf_8`` beside it. clean_seventh's one
+                           capacitance miss was an ``sg13g2_nor2_2`` driving a register
+                           367 um away through a detoured route (0.371 pF extracted), which
+                           the design repair, estimating a straight route and finding no
+                           larger nor2, left alone.
+ECO global routes          The routing stage routes the ECO database globally again when the
+                           global router cannot read its routes back. In this run
+                           ``eco_shift.odb`` held guides on every net with pins to join
+                           (97,145 of 97,482), but ``grt::have_routes`` read 0 after the two
+                           incremental sessions, and the stage stopped; the cause was not
+                           found. Routed again with every wire off, 97,146 nets, no
+                           overflow, 3 minutes.
+ECO settings section       The ECO's settings have a section of their own in
+                           ``flow/settings.tcl``, so that a change to them does not change the
+                           records of the stages before the ECO.
+========================== ====================================================================
