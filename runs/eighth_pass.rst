@@ -57,3 +57,35 @@ ECO settings section       The ECO's settings have a section of their own in
                            ``flow/settings.tcl``, so that a change to them does not change the
                            records of the stages before the ECO.
 ========================== ====================================================================
+
+The runs
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of bb96f09 with
+an empty build folder. The clone was moved to d1bb146 before the routing
+stage; that commit changes only the ECO's settings, which no earlier stage
+reads (the stage records of every earlier stage stayed valid, as the later
+runs of ``make`` in the same clone show). The ECO's routing stopped at its
+first line, because the global router read no routes from
+``eco_shift.odb``. With e6e98a1 and 2d77896 the routing stage routed every
+net globally again once the wires were off, and the run went on to
+sign-off: run ``clean_eighth`` (the flow of 2d77896).
+
+Routing every net globally again moved the routes, and with them the
+parasitics, under the ECO's repairs. The repair had taken setup from
+-1.64 ns on the extracted detailed route to -0.19 ns, and hold to +0.08 ns
+at both corners; sign-off read -1.626 ns of setup on 174 endpoints, hold
+misses at every corner (-0.749 ns on ``s_axis_tdata[0]`` in shift at the
+slow corner), 24 capacitance and 19 slew misses, and clock-pin slews up to
+541 ps at typical where the new routes detoured the ingress clock nets.
+
+The fix (742c05b) routes globally only the nets that the ECO left without
+wires, while the routed wires are still on, so every other net keeps the
+route that the ECO's extraction read; 2,261 nets are routed, and the stage
+checks that every net with pins to join has guides before the wires come
+off. A second clone at 742c05b took ``clean_eighth``'s build folder up to
+the detailed route (every stage record matched, so ``make`` ran the ECO
+alone) and ran ``make final`` and then ``make signoff
+SIGNOFF_FLAGS=--record``: run ``eco_eighth``. It is not a run from an empty
+build folder: its stages up to the detailed route are ``clean_eighth``'s,
+whose inputs the stage records show to be the same.

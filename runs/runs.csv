@@ -63,3 +63,6 @@ eco_sixth,3103135 (sign-off at 53f122b),ECO routed from guides and sign-off,-0.7
 cts_seventh,48dc740 (clean clone),clock tree and repair,-0.30,-10.93,0.05,,,5.367,,,,seventh_pass.rst
 grt_seventh,48dc740 (clean clone),global route,-0.53,-18.25,0.03,0,,5.367,,,,seventh_pass.rst
 clean_seventh,48dc740 (clean clone),ECO routed from guides and sign-off,-0.473,-8.57,0.005,0,0 (density not checked),5.367,1.721,49.9,98308,seventh_pass.rst
+cts_eighth,bb96f09 (clean clone),clock tree and repair,-0.10,-0.34,0.05,,,5.367,,,,eighth_pass.rst
+grt_eighth,bb96f09 (clean clone),global route,-1.33,-50.85,-0.01,0,,5.367,,,,eighth_pass.rst
+clean_eighth,2d77896 (clean clone; stages before the ECO of bb96f09),ECO routed from a new global route and sign-off,-1.626,-50.23,-0.749,0,0 (density not checked),5.367,,49.8,,eighth_pass.rst
