@@ -89,3 +89,63 @@ alone) and ran ``make final`` and then ``make signoff
 SIGNOFF_FLAGS=--record``: run ``eco_eighth``. It is not a run from an empty
 build folder: its stages up to the detailed route are ``clean_eighth``'s,
 whose inputs the stage records show to be the same.
+
+============================= ===================== ===================== =====================
+Item                          clean_seventh         clean_eighth          eco_eighth
+============================= ===================== ===================== =====================
+Setup, slow corner            -0.473 ns, 81 ends    -1.626 ns, 174 ends   -0.291 ns, 24 ends
+Setup TNS                     -8.57 ns              -50.23 ns             -1.94 ns
+Hold, every mode and corner   met (+0.005 ns)       -0.749 ns (shift)     met
+Capacitance misses            1 (348.3 fF)          24                    none
+Slew misses                   none                  19                    none
+Port registers, clk (slow)    0.559 ns, 2 over      1.111 ns, 7 over      1.019 ns, 7 over
+Port registers, desp_clk      0.535 ns, 8 over      0.890 ns, 15 over     within 0.5 ns
+Clock-pin slew at typical     152.56 ps, 1 pin      541 ps, 12 pins       166.51 ps, 1 pin
+Clock insertion (own check)   4.770 ns              5.196 ns              4.539 ns
+Memory clock insertion        3.939 ns              3.470 ns              3.382 ns
+Port registers' mean arrival  3.304 ns              2.544 ns              2.522 ns
+Tracking power                80.1%                 80.5%                 see below
+Idle power                    10.9%                 9.7%                  see below
+Utilization                   49.9%                 49.8%                 49.7%
+============================= ===================== ===================== =====================
+
+The figures are sign-off's at the slow corner where no corner is named, and
+the project's own checks' (``make check-clock-tree``,
+``make check-power-ratios``, ``make check-utilization``) on each run's final
+database.
+
+What the tree change did
+------------------------
+
+* The tree is shallower where it was padded: the memories are clocked
+  0.56 ns earlier, the port registers' mean arrival fell by 0.78 ns, and
+  acquisition power fell from 89.575 to 85.182 mW (clean_eighth; the clock
+  network's share from 48.1% to 44.7%).
+* The latest register did not come down. The lane-1 covariance branch
+  behind ``u_covariance.u_lane1.u_cg`` runs through long-wire buffers whose
+  nets carry 0.29 to 0.43 pF (``wire20229``, ``max_length20208``), then an
+  inferred gate and two more levels, and reads 4.539 ns. The builder's delay
+  buffers were not what made the latest branch late; its wire and its two
+  gates are.
+* The lane-1 BIST data registers that face the ports
+  (``u_covariance.u_lane1.u_ram_im.bist_b_data[29]_reg``) sit on that branch,
+  1.019 ns after the port registers' mean, where clean_seventh's padded tree
+  held them within 0.56 ns. The median balance lifts early branches but has
+  no means to pull a late one in.
+* The tree stage placed 2,388 hold buffers, not the 970 of the trial: the
+  trial took the delay buffers out of a tree that had been balanced once,
+  the flow takes them out before the long-wire repair and the memory
+  drivers, and the two trees differ.
+* Tracking power rose from 80.1% to 80.5% (clean_eighth): the clock power
+  that went was mostly in branches that run in acquisition alone (the
+  resolver's), so acquisition fell by 4.4 mW and tracking by 3.2 mW.
+
+What the setup repair did
+-------------------------
+
+With every failing endpoint in view, the ECO's setup repair took the
+extracted detailed route of this tree from -1.64 ns (400 endpoints) to
+-0.19 ns (5 endpoints) in 4 minutes, and sign-off read -0.291 ns on 24
+endpoints of eco_eighth. The worst path left is a lane multiplier's
+(``u_covariance.u_lane1.row_im[1]`` to ``product_ii[18]``, 35 cells) with a
+0.61 ns hold delay cell at its launch.

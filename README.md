@@ -88,9 +88,19 @@ figures that `signoff run --record` wrote for `clean_seventh`.
 Open, in order: setup (-0.473 ns, whose worst paths now carry hold delay
 cells from the tree stage and chains of the repair's smallest buffers, with
 their clocks balanced), clock insertion (4.770 ns), tracking power (80.1%),
-the port registers, one capacitance and one clock-pin slew. The next step,
-tried on this run's tree, takes out the tree builder's delay buffers
-(`runs/seventh_pass.rst`).
+the port registers, one capacitance and one clock-pin slew.
+
+The eighth pass (`runs/eighth_pass.rst`) took the tree builder's delay
+buffers out and repaired setup on every failing endpoint after the tree and
+in the ECO. Its run `clean_eighth` (fresh clone, empty build folder) lost
+the ECO's repairs when the routing stage routed every net globally again,
+and ended far worse (-1.626 ns setup, hold misses). Run `eco_eighth` ran
+the corrected ECO on the same detailed route (flow of 742c05b) and reads
+-0.291 ns of setup on 24 endpoints, hold met at every corner, no slew or
+capacitance miss, 4.539 ns of insertion; but the port registers of `clk`
+sit up to 1.019 ns from their mean and one clock pin reads 166.51 ps at
+typical. It is not a run from an empty build folder, and the release stays
+at `clean_seventh` until one clean run holds the gains of both.
 
 The block is flat, so the sign-off's flat timing across a hierarchy does not
 apply to it.
