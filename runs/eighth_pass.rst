@@ -104,8 +104,8 @@ Clock-pin slew at typical     152.56 ps, 1 pin      541 ps, 12 pins       166.51
 Clock insertion (own check)   4.770 ns              5.196 ns              4.539 ns
 Memory clock insertion        3.939 ns              3.470 ns              3.382 ns
 Port registers' mean arrival  3.304 ns              2.544 ns              2.522 ns
-Tracking power                80.1%                 80.5%                 see below
-Idle power                    10.9%                 9.7%                  see below
+Tracking power                80.1%                 80.5%                 80.3%
+Idle power                    10.9%                 9.7%                  9.7%
 Utilization                   49.9%                 49.8%                 49.7%
 ============================= ===================== ===================== =====================
 
@@ -149,3 +149,56 @@ extracted detailed route of this tree from -1.64 ns (400 endpoints) to
 endpoints of eco_eighth. The worst path left is a lane multiplier's
 (``u_covariance.u_lane1.row_im[1]`` to ``product_ii[18]``, 35 cells) with a
 0.61 ns hold delay cell at its launch.
+
+Sign-off of eco_eighth
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in the second clone ended::
+
+   SIGNOFF FAIL modbury_sst (not signed off): 24 passed; failed: rtl, electrical;
+   open: slack, clocks
+
+Electrical failed only on its pending row, which names clean_seventh's one
+capacitance miss: eco_eighth has none. The pending rows stay as they are,
+since they belong to the release's run (``clean_seventh``).
+
+The rtl proof failed in this run, as in clean_eighth's and clean_seventh's
+make runs, each time with 485 or 486 registers' next states (the lane
+memories' ``bist_b_data`` registers) and 628 memory inputs (the BIST
+address, data and enable pins) reported as different. On the same build
+``signoff run --only rtl`` passed alone (1 of 1), and passed again with the
+environment that ``make`` exports (``OMP_NUM_THREADS=4``, ``FLOW_DIR``,
+``LANES``), so the exported variables are not the cause. clean_seventh's
+release run, a whole sign-off run outside ``make``, passed it. The cause
+was not found; no pending row is written for it, and the miss is listed
+here.
+
+The project's own checks on eco_eighth's final database: clock insertion
+fails (4.539 ns at ``u_covariance.u_lane1.diagonal_value[8]_reg``, memories
+3.382 ns, against 3.0 ns; ``desp_clk`` 2.773 ns passes), utilization 49.7%,
+clock gating 97.0%, current density (worst at 75.7% of its limit), scan
+(177 s) and reset (23 s) pass, and the power ratios give idle 9.7% and
+tracking 80.3% of acquisition (84.123, 67.580 and 8.184 mW), which fails
+the specification's 80%. The BIST check and the views were not run on
+eco_eighth. ``make views`` did run in clean_eighth's clone from its final
+database, without rebuilding any stage: the views' own sessions read
+-1.845 ns setup (slow) and -0.312 ns hold (fast) on that database, and the
+models order slow to fast (4.325, 2.692, 1.787 ns).
+
+Next
+----
+
+* Keep the lane-1 covariance branch short: its gate output and first
+  level carry 0.29 to 0.43 pF of wire through long-wire buffers, which sets
+  the latest arrival (4.539 ns) and the port-register spread (1.019 ns).
+  Placing the unit gate and the first tree level at the centre of its
+  registers, instead of beside the root, is the change to try at the tree
+  stage.
+* Find why the global routes of the ECO database cannot be read back, or
+  keep the fallback of 742c05b, which held the routes in eco_eighth.
+* The clock pin ``u_resolver.steering_data_hold[53]_reg/CLK`` read
+  166.51 ps at typical in eco_eighth, against 152.56 ps in clean_seventh,
+  although the ECO's split bar was lowered to 0.17 ns: read its slow-corner
+  slew in the ECO and the net's route.
+* Run the whole flow once more from an empty build folder at 742c05b or
+  later, so that one clean run carries the ECO's gains.

@@ -66,3 +66,4 @@ clean_seventh,48dc740 (clean clone),ECO routed from guides and sign-off,-0.473,-
 cts_eighth,bb96f09 (clean clone),clock tree and repair,-0.10,-0.34,0.05,,,5.367,,,,eighth_pass.rst
 grt_eighth,bb96f09 (clean clone),global route,-1.33,-50.85,-0.01,0,,5.367,,,,eighth_pass.rst
 clean_eighth,2d77896 (clean clone; stages before the ECO of bb96f09),ECO routed from a new global route and sign-off,-1.626,-50.23,-0.749,0,0 (density not checked),5.367,,49.8,,eighth_pass.rst
+eco_eighth,742c05b (stages before the ECO from clean_eighth),ECO routed with the routes kept and sign-off,-0.291,-1.94,met,0,0 (density not checked),5.367,,49.7,,eighth_pass.rst

@@ -41,8 +41,8 @@ project's own checks fail and have rows too: the clock insertion delay
 acquisition against 80%).
 
 Figures below are from `clean_seventh` unless a row names another run. The
-commits after 48dc740 change records, documents and the project's own
-checks, not the flow.
+commits after 48dc740 change the flow as well (the eighth pass, whose runs
+are described below the table); the table and the release are 48dc740's.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
