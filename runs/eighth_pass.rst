@@ -83,7 +83,9 @@ The fix (742c05b) routes globally only the nets that the ECO left without
 wires, while the routed wires are still on, so every other net keeps the
 route that the ECO's extraction read; 2,261 nets are routed, and the stage
 checks that every net with pins to join has guides before the wires come
-off. A second clone at 742c05b took ``clean_eighth``'s build folder up to
+off. On a copy of clean_eighth's ``eco_shift.odb`` with the guides taken
+off one routed net (``_00000_``), the check stopped the stage: ``no global
+route for 1 nets, first _00000_``. A second clone at 742c05b took ``clean_eighth``'s build folder up to
 the detailed route (every stage record matched, so ``make`` ran the ECO
 alone) and ran ``make final`` and then ``make signoff
 SIGNOFF_FLAGS=--record``: run ``eco_eighth``. It is not a run from an empty
