@@ -1,8 +1,14 @@
 include = "signoff/modbury_sst.limits.toml"
 design = "design.json"
-# A flat block of 110,000 instances and 12 memories: each tool gets four
-# times its usual time
-patience = 4
+# A flat block of 110,000 instances and 12 memories: each tool gets twelve
+# times its usual time. The RTL proof takes about 500 s alone, but in a whole
+# run it shares the machine with DRC, LVS, gate simulation and the mutants.
+# At four times, in eco_eighth's make run, the proof on the plain reading of
+# the RTL was still going 58 minutes in when the check moved to an optimised
+# reading (rtl/read_slang-optimised in its folder), whose merged BIST
+# registers have no partner (168), and rtl failed; alone, on the same build,
+# it passed in 519 s. The time-out is inferred from those folder times.
+patience = 12
 
 [files]
 synth = "build/flow/synth.v"
