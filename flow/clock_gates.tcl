@@ -30,14 +30,20 @@ proc clock_sinks {net skip} {
 # enable can lie a millimetre apart, so the subtree below the gate grows as
 # deep as the one above it. Each clone takes the registers of one grid
 # region and is placed at their centre. Regions with fewer than min_sinks
-# registers join the nearest larger one.
-proc clone_clock_gates {block pattern region min_sinks} {
+# registers join the nearest larger one. With select "other" the gates whose
+# names match the pattern are left alone; with "matching" only they are
+# cloned (the unit gates, whose sinks are then mostly clones of the first
+# kind).
+proc clone_clock_gates {block pattern region min_sinks {select other}} {
   set dbu [$block getDbUnitsPerMicron]
   set clones 0
   set gates 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![string match sg13g2_*lgcp* [$master getName]] || [regexp $pattern [$inst getName]]} {
+    if {![string match sg13g2_*lgcp* [$master getName]]} {
+      continue
+    }
+    if {[regexp $pattern [$inst getName]] != ($select eq "matching")} {
       continue
     }
     set output [[$inst findITerm GCLK] getNet]
@@ -116,7 +122,7 @@ proc clone_clock_gates {block pattern region min_sinks} {
       incr index
     }
   }
-  puts "Clock gates cloned: $gates gates into $clones more"
+  puts "Clock gates cloned ($select): $gates gates into $clones more"
 }
 
 # Drive the registers and gates clocked straight from the root by one buffer

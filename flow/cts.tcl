@@ -52,8 +52,23 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 # Clone the inferred gates by region and split the root
 source flow/clock_gates.tcl
 clone_clock_gates $block $unit_gate_pattern $clone_region $clone_min_sinks
-split_clock_root $block clk $cts_root_buffer $root_sink_pattern \
-  [expr {$centre_x + round(($index + 1 - ([llength $gates] - 1) / 2.0) * $unit_gate_spacing * $dbu)}] $row_y
+# Clone the unit gates by larger regions
+# A unit's registers can span the die's height: in eco_eighth the lane-1
+# covariance registers lay from y = 161 to 1,620 um, its one gate stood at
+# 917 um, and the tree below it ran back and forth through 11 cells to the
+# southern registers, which arrived 1.02 ns after the mean of clk's port
+# registers (sign-off allows 0.5 ns) and set the largest insertion delay.
+# Each clone takes one region's registers and gates, and the root's tree
+# reaches it directly. Trial on clean_eighth's placement, to the end of the
+# tree stage (placement estimate): clk port registers from 2.15-3.56 ns to
+# 2.50-3.27 ns, hold buffers 2,388 to 1,565, setup -0.10 ns either way
+# (TNS -0.34 to -0.26 ns), median register arrival 3.04 to 3.12 ns.
+clone_clock_gates $block $unit_gate_pattern $unit_clone_region $unit_clone_min_sinks matching
+# The root is not split: with the unit gates cloned across the core, the
+# registers clocked straight from clk join the same tree as the clones. A
+# split buffer left in the gates' row beside the clock pin put the ungated
+# branch on a path down to the tree's centre and back up to the row
+# (trial on clean_eighth's placement: latest arrival 4.45 ns).
 global_connect
 detailed_placement
 

@@ -130,11 +130,16 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 300
 # Longest clock wire between two tree cells (um)
 set clock_max_wire 400
-set unit_gate_pattern {^u_[a-z_]+(\.u_lane[0-9]+)?\.u_cg\.u_icg$}
-set root_sink_pattern {^(u_[a-z_]+(\.u_lane[0-9]+)?\.u_cg\.u_icg|u_desp_clk_mux\.u_mux)$}
+set unit_gate_pattern {^u_[a-z_]+(\.u_lane[0-9]+)?\.u_cg\.u_icg(_clone_[0-9]+)?$}
+set root_sink_pattern {^(u_[a-z_]+(\.u_lane[0-9]+)?\.u_cg\.u_icg(_clone_[0-9]+)?|u_desp_clk_mux\.u_mux)$}
 set unit_gate_spacing 6.0
 set clone_region 150.0
 set clone_min_sinks 4
+# Regions by which the unit gates are cloned (um), and the fewest sinks of
+# one clone: about a quarter of the core's height, so that no clone's
+# subtree spans much more than 500 um
+set unit_clone_region 500.0
+set unit_clone_min_sinks 8
 # A clock-gate output wider than this gets a buffer beside the gate
 set gate_drive_span 100.0
 # The kit's Liberty fanout limit, which binds the clock tree too
