@@ -170,13 +170,199 @@ proc buffer_heavy_outputs {block buffer_master} {
   return $added
 }
 
+# Split each clock net whose sink pins read a slow slew, by place
+# A buffer takes each group of slow pins that lie within a radius of the
+# group's farthest pin from the driver; slow pins within that radius of the
+# driver stay on it, since they lose their slow slew with the far load.
+# repair_clock_slews (flow/common.tcl) puts one buffer at the centre of all
+# the slow pins of a net: in eco_eighth it put clock_slew_13 at y = 508 um
+# for pins at 480 to 830 um, and u_resolver.steering_data_hold[53]_reg,
+# 19 um from the net's driver, then hung on a 348 um stub back north and
+# read 166.51 ps at typical at sign-off (150 ps allowed). Returns the
+# buffers added.
+proc split_slow_clock_nets {block bar buffer_master radius} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$radius * $dbu}]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set slow_pins [dict create]
+  foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $bar} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    dict lappend slow_pins [$net getName] $iterm
+  }
+  set added 0
+  set kept 0
+  dict for {net_name iterms} $slow_pins {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      puts "Clock slew: $net_name has no driving cell, left alone"
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    if {!$found} { lassign [[$driver getInst] getLocation] dx dy }
+    set far {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance <= $reach} {
+        incr kept
+        continue
+      }
+      lappend far [list $distance $x $y $iterm]
+    }
+    set far [lsort -real -decreasing -index 0 $far]
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] - sx sy
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry - x y
+        if {abs($x - $sx) + abs($y - $sy) <= $reach} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set xs {}
+      set ys {}
+      foreach entry $group {
+        lappend xs [lindex $entry 1]
+        lappend ys [lindex $entry 2]
+      }
+      set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+      set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+      set buffer [odb::dbInst_create $block $master "clock_slew_${added}_[regsub -all {[^A-Za-z0-9_]} $net_name _]"]
+      set branch [odb::dbNet_create $block "[$buffer getName]_net"]
+      $branch setSigType CLOCK
+      foreach entry $group {
+        set iterm [lindex $entry 3]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  puts "Clock slew: [dict size $slow_pins] nets with slow pins, $added buffers, $kept pins left on their driver"
+  return $added
+}
+
+# Take hold cells off failing setup paths where hold does not need them
+# The tree stage repairs hold on its own estimate of the clock arrivals, and
+# its delay cells sit at the driver, in front of every load. In eco_eighth
+# the worst setup path (-0.291 ns) ran from u_covariance.u_lane1.row_im[1]
+# through hold27839 (sg13g2_dlygate4sd3_1, 0.611 ns) and hold25845 into a
+# fanout tree. A hold cell goes when the setup slack through it is under
+# the bar and the hold slack through it, less the cell's own least delay,
+# stays over the margin; the hold repair that follows puts back at the
+# loads what hold then needs. Sets ::eco_pruned_nets to the nets that
+# took the loads, and returns the cells taken out.
+proc prune_hold_cells {block setup_bar hold_margin} {
+  set ::eco_pruned_nets {}
+  set removed 0
+  set candidates 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match hold* $name]} continue
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    set in_net [$input getNet]
+    set out_net [$output getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL"} continue
+    if {[llength [$out_net getBTerms]] > 0} continue
+    set pin [get_pins $name/X]
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup >= $setup_bar} continue
+    incr candidates
+    set hold [get_property $pin slack_min]
+    set edge [get_timing_edges -from [get_pins $name/A] -to $pin]
+    set delay [expr {min([get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
+    if {$hold eq "" || $hold - $delay < $hold_margin} {
+      puts [format "Hold cell %s kept: setup %.3f, hold %.3f, delay %.3f ns" $name $setup $hold $delay]
+      continue
+    }
+    puts [format "Hold cell %s taken out: setup %.3f, hold %.3f, delay %.3f ns" $name $setup $hold $delay]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    # The driver's wire ends at the removed cell: off with it, so that the
+    # routing session routes the net to its new loads
+    if {[$in_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$in_net getWire]
+    }
+    lappend ::eco_pruned_nets [$in_net getName]
+    incr removed
+  }
+  puts "Hold cells on setup paths under $setup_bar ns: $candidates, taken out $removed"
+  return $removed
+}
+
+# Give each scan input that misses hold in shift a buffer of its own
+# In shift, scan_en holds every flip-flop on SCD, so the functional paths
+# from a register's Q are not timed, and hold repair put its delay where
+# the most endpoints shared it: in front of the whole fanout of Q. In
+# eco_eighth the shift session put hold27839 (sg13g2_dlygate4sd3_1,
+# 0.611 ns) between u_covariance.u_lane1.row_im[1]_reg/Q and all its loads
+# for the scan input behind them, and that path missed setup in func by
+# 0.291 ns at sign-off, the worst of the run. A buffer beside the flip-flop
+# that drives its SCD alone leaves the repair a driver whose only load is
+# the scan input. Returns the number of buffers added.
+proc isolate_scan_inputs {block buffer_master margin} {
+  set master [[ord::get_db] findMaster $buffer_master]
+  set added 0
+  foreach pin [get_pins -hierarchical */SCD] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $margin} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set loads 0
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} { incr loads }
+    }
+    if {$loads < 2 && ![llength [$net getBTerms]]} continue
+    set name [unique_name $block "scan_isolate_$added"]
+    set buffer [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $iterm disconnect
+    $iterm connect $branch
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts "Scan inputs given a buffer of their own: $added"
+  return $added
+}
+
 # Repair hold
 # The nets that the repair adds have no parasitics until they are routed;
 # hold buffers are small and near their loads, so that errs little.
 global_route -start_incremental -allow_congestion
 if {$mode eq "mbist"} {
   # Clock nets that routing detoured, before the data repairs see the tree
-  repair_clock_slews $block $eco_clock_slew_bar $cts_root_buffer
+  split_slow_clock_nets $block $eco_clock_slew_bar $cts_root_buffer $eco_clock_slew_radius
   # Clock-gate outputs that legalization stretched: in eco_sixth a gate drove
   # 349.8 fF (limit 300) over 261 um to the top of its subtree
   buffer_clock_gate_outputs $block $cts_root_buffer $gate_drive_span
@@ -195,6 +381,12 @@ if {$mode eq "mbist"} {
   # o21ai_1 outputs in the egress (4.1 ns slews) and read setup at
   # -2.75 ns, against -0.89 ns on the global-route estimate.
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  # Hold cells that only cost setup; the loads' nets take the placement
+  # estimate until the routing session routes them
+  if {[prune_hold_cells $block $eco_prune_setup_bar $eco_prune_hold_margin] > 0} {
+    estimate_parasitics -placement
+    read_parasitics
+  }
   # Every failing endpoint: with the worst alone in view, clean_seventh's
   # ECO left 81 endpoints, the worst with four sg13g2_buf_1 fanout buffers
   # of 0.64 to 0.71 ns each in series, unsized
@@ -202,6 +394,12 @@ if {$mode eq "mbist"} {
     -sequence $eco_setup_repair_sequence
   # Rebuffer chains are pure delay on the paths they sit on (flow/common.tcl)
   remove_rebuffer_chains $block
+}
+if {$mode eq "shift"} {
+  if {[isolate_scan_inputs $block $scan_isolation_buffer $eco_hold_margin] > 0} {
+    estimate_parasitics -placement
+    read_parasitics
+  }
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 # Repair the slews and loads that the hold buffers made, then hold again
@@ -246,6 +444,14 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set touched [$net getName] 1
+  }
+}
+# Nets that took the loads of a removed hold cell: no cell of theirs moved
+if {[info exists ::eco_pruned_nets]} {
+  foreach name $::eco_pruned_nets {
+    if {[$block findNet $name] ne "NULL"} {
+      dict set touched $name 1
+    }
   }
 }
 set file [open $flow_dir/$stage_out.nets.tmp w]

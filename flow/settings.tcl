@@ -246,3 +246,15 @@ set eco_clock_slew_bar 0.17
 # incrementally: no buffer removal, which stopped the repair with GRT-0703
 # (a pin with no route segment) on a trial on clean_seventh's drt
 set eco_setup_repair_sequence "sizeup,swap,buffer,clone,split"
+# Radius within which the ECO's clock-net split groups slow clock pins, and
+# leaves them on the driver: about the reach of one leaf cluster of eight
+# registers, well inside the 350 um nets that routing made slow
+set eco_clock_slew_radius 60
+# Hold cells come off paths whose setup slack is under this bar, where the
+# hold slack less the cell's delay keeps this margin (the ECO's hold margin
+# of 0.08 ns, and the hold repair after it puts back what is missing)
+set eco_prune_setup_bar 0.0
+set eco_prune_hold_margin 0.08
+# Buffer that the ECO's shift session puts in front of each scan input
+# that misses hold, so that hold repair delays the scan path alone
+set scan_isolation_buffer sg13g2_buf_1
