@@ -14,7 +14,10 @@ packets and registers are defined in :doc:`interface`.
 abstract LEF, and a Liberty timing model and a SPEF at each of the slow
 (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners,
 with the SDC of each mode (``func``, ``shift`` and ``mbist``). ``make gds``
-streams the GDS.
+streams the GDS. Each Liberty model is written in a session of its own with
+only its corner loaded, and without the SDC's driving cell on the inputs, so
+that its arcs start at the block's pins and your own driver comes on top;
+the handed-off SDC keeps the ``sg13g2_buf_4`` for the block's own timing.
 
 The physical tables in this guide are generated from the routed database by
 ``make integration-facts``, which writes ``doc/integration_facts.rst``, and

@@ -85,7 +85,21 @@ if {$view eq "corner" && $routed} {
 read_spef $spef
 set ::clock_tree_built 1
 set mode [expr {$view eq "sdc" ? $::env(MODE) : "func"}]
+# The timing model leaves out the ports' driving cell
+# write_timing_model would count the buffer that the constraints put on each
+# input, the clock ports too, into every arc, so that the top would read the
+# block's clock-to-output and hold a buffer's delay away from flat timing.
+# The model's arcs start at the pin; the top's own driver comes on top. The
+# handed-off SDC keeps the driving cell for the block's own timing.
+if {$view eq "corner"} {
+  rename ::set_driving_cell ::views_set_driving_cell
+  proc ::set_driving_cell {args} {}
+}
 read_mode $mode
+if {$view eq "corner"} {
+  rename ::set_driving_cell {}
+  rename ::views_set_driving_cell ::set_driving_cell
+}
 read_spef $spef
 
 # Constraints of one mode

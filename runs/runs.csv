@@ -67,3 +67,6 @@ cts_eighth,bb96f09 (clean clone),clock tree and repair,-0.10,-0.34,0.05,,,5.367,
 grt_eighth,bb96f09 (clean clone),global route,-1.33,-50.85,-0.01,0,,5.367,,,,eighth_pass.rst
 clean_eighth,2d77896 (clean clone; stages before the ECO of bb96f09),ECO routed from a new global route and sign-off,-1.626,-50.23,-0.749,0,0 (density not checked),5.367,,49.8,,eighth_pass.rst
 eco_eighth,742c05b (stages before the ECO from clean_eighth),ECO routed with the routes kept and sign-off,-0.291,-1.94,met,0,0 (density not checked),5.367,,49.7,,eighth_pass.rst
+cts_ninth,cffb8c5 (clean clone),clock tree and repair,-0.10,-0.26,0.05,,,5.367,,,,ninth_pass.rst
+grt_ninth,cffb8c5 (clean clone),global route,-0.45,-17.70,0.02,0,,5.367,,,,ninth_pass.rst
+clean_ninth,cffb8c5 (clean clone; flow of 9beee64),ECO routed with the routes kept and sign-off,-1.941,-73.38,-0.031,0,0 (density not checked),5.367,1.722,49.9,98949,ninth_pass.rst

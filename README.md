@@ -41,8 +41,10 @@ project's own checks fail and have rows too: the clock insertion delay
 acquisition against 80%).
 
 Figures below are from `clean_seventh` unless a row names another run. The
-commits after 48dc740 change the flow as well (the eighth pass, whose runs
-are described below the table); the table and the release are 48dc740's.
+commits after 48dc740 change the flow as well (the eighth and ninth passes,
+whose runs are described below the table, the latest `clean_ninth`); the
+table and the release are 48dc740's, since no later run has a better setup
+figure.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -92,15 +94,42 @@ the port registers, one capacitance and one clock-pin slew.
 
 The eighth pass (`runs/eighth_pass.rst`) took the tree builder's delay
 buffers out and repaired setup on every failing endpoint after the tree and
-in the ECO. Its run `clean_eighth` (fresh clone, empty build folder) lost
-the ECO's repairs when the routing stage routed every net globally again,
-and ended far worse (-1.626 ns setup, hold misses). Run `eco_eighth` ran
-the corrected ECO on the same detailed route (flow of 742c05b) and reads
--0.291 ns of setup on 24 endpoints, hold met at every corner, no slew or
-capacitance miss, 4.539 ns of insertion; but the port registers of `clk`
-sit up to 1.019 ns from their mean and one clock pin reads 166.51 ps at
-typical. It is not a run from an empty build folder, and the release stays
-at `clean_seventh` until one clean run holds the gains of both.
+in the ECO; its best database, `eco_eighth` (flow of 742c05b, not from an
+empty build folder), read -0.291 ns of setup but put `clk`'s port registers
+up to 1.019 ns from their mean.
+
+The ninth pass (`runs/ninth_pass.rst`) cloned the unit clock gates by
+region, gave scan inputs that miss hold in `shift` a buffer of their own in
+the ECO, took hold cells off failing setup paths where hold allows, and
+split slow clock pins by place. Its run `clean_ninth` is one `make signoff
+SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at
+cffb8c5 (flow of 9beee64). It ended
+`SIGNOFF FAIL modbury_sst (not signed off): 24 passed; failed: rtl; open:
+slack, clocks, electrical`. The rtl proof failed again as in the earlier make
+runs (486 registers unmatched, after the check moved to its optimised
+reading 84 minutes in), although the sign-off's patience was raised from 4
+to 12; the same check alone on the same build (`signoff run --only rtl`)
+passed 7 of 7 items in 558 s. It stands as a `tool:` row in
+`signoff/pending`, with the check run alone standing in.
+Clock-pin slew now passes, and the clock insertion fell to 4.344 ns, but
+setup is far worse than `clean_seventh`'s: -1.941 ns on 140 of 25,382
+endpoints. The worst path starts at an ungated register that the unsplit
+root clocks at 1.45 ns, while the registers behind the unit gates arrive up
+to 4.344 ns; hold repair filled that spread with 2.84 ns of delay cells on
+its Q net, one of them from the ECO's `shift` session, whose endpoint there
+was a memory input and so took no isolating buffer. One scan input misses
+hold by 0.031 ns at the fast corner, five outputs exceed the capacitance
+limit (worst 347 fF), and `u_egress.skid_valid_reg` sits 0.788 ns before
+`clk`'s mean (the same ungated branch). Own checks on the same database:
+tracking 80.3% (open), idle 11.3%, utilization 49.9%, gating 97.0%,
+insertion 4.344 ns (open), current density at 85.5% of its limit, BIST
+passes with its paths 0.100 ns clear at the slow corner in `mbist`, and
+every scan chain shifts. The rows of `signoff/pending` carry these
+figures; the release stays on `clean_seventh`, whose setup is better. The
+next pass balances the ungated registers' branch against the gated ones and
+isolates every endpoint that misses hold in `shift`, memory inputs
+included, before each `shift` hold repair.
+Its routed picture is `runs/routed_ninth.png`.
 
 The block is flat, so the sign-off's flat timing across a hierarchy does not
 apply to it.
@@ -112,7 +141,8 @@ is **not signed off**. `make signoff` from a clean clone at that commit gave
 `SIGNOFF FAIL` (above), and `signoff run signoff/modbury_sst.toml --release`
 on the same build gave
 `SIGNOFF FAIL modbury_sst (not signed off): 24 passed; failed: antenna, slack, clocks, electrical, record`.
-The release bars fail every open item. Antenna failed on its stale pending
+The release bars fail every open item. (At later commits, `signoff/pending`
+carries the figures of the latest run, `clean_ninth`.) Antenna failed on its stale pending
 row and record on `runs/signoff.csv`, which held `eco_sixth`'s figures
 until the make run's `--record` wrote this run's. The pending rows at the
 release:
