@@ -213,10 +213,11 @@ delay 0.273 ns``): taking them out breaks hold. ``hold28037`` came from the
 ECO's ``shift`` session after that, which put it on the net
 ``snapshot_valid`` between Q and ``hold23326`` (its log warns that
 ``hold23326`` is no longer on ``snapshot_valid`` when it reads the
-extraction again). Its endpoint in ``shift`` is not a scan input, so the
-isolation of scan inputs did not apply: the ``shift`` repair's worst
-endpoint before the repair was a memory data input,
-``u_tracker.u_basis1.u_macro/A_DIN[1]`` at -0.321 ns. The ECO's own
+extraction again). The isolation of scan inputs did not prevent it; the
+endpoint that it serves in ``shift`` was not read (the ``shift`` repair's
+worst endpoint before the repair was a memory data input,
+``u_tracker.u_basis1.u_macro/A_DIN[1]`` at -0.321 ns, so memory inputs
+are one candidate). The ECO's own
 figure after ``mbist`` (-0.63 ns) was taken before that session, which is
 why it missed this path. The port-skew miss of ``u_egress.skid_valid_reg``
 (0.788 ns early) has the same cause: an ungated register on the short

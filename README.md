@@ -116,8 +116,8 @@ setup is far worse than `clean_seventh`'s: -1.941 ns on 140 of 25,382
 endpoints. The worst path starts at an ungated register that the unsplit
 root clocks at 1.45 ns, while the registers behind the unit gates arrive up
 to 4.344 ns; hold repair filled that spread with 2.84 ns of delay cells on
-its Q net, one of them from the ECO's `shift` session, whose endpoint there
-was a memory input and so took no isolating buffer. One scan input misses
+its Q net, one of them from the ECO's `shift` session, which the isolation
+of scan inputs did not prevent (the endpoint it serves was not read). One scan input misses
 hold by 0.031 ns at the fast corner, five outputs exceed the capacitance
 limit (worst 347 fF), and `u_egress.skid_valid_reg` sits 0.788 ns before
 `clk`'s mean (the same ungated branch). Own checks on the same database:
@@ -128,8 +128,8 @@ every scan chain shifts. The rows of `signoff/pending` carry these
 figures; the release stays on `clean_seventh`, whose setup is better. The
 next pass balances the ungated registers' branch against the gated ones and
 isolates every endpoint that misses hold in `shift`, memory inputs
-included, before each `shift` hold repair.
-Its routed picture is `runs/routed_ninth.png`.
+included, before each `shift` hold repair. Its routed picture is
+`runs/routed_ninth.png`.
 
 The block is flat, so the sign-off's flat timing across a hierarchy does not
 apply to it.
