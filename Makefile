@@ -125,14 +125,15 @@ $(FLOW_DIR)/drt.inputs: FORCE | $(FLOW_DIR)/grt.odb
 $(FLOW_DIR)/drt.odb: $(FLOW_DIR)/drt.inputs
 	$(call run_stage,drt,STAGE_THREADS=$(DRT_THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(DRT_THREADS) flow/drt.tcl)
 
-# Timing repair on the extracted layout in the BIST and shift modes, then
-# the layout routed again from its global routes
+# Timing repair on the extracted layout in the BIST, functional and shift
+# modes, then the layout routed again from its global routes
 $(FLOW_DIR)/eco.inputs: FORCE | $(FLOW_DIR)/drt.odb
 	$(call stamp,$(FLOW_DIR)/drt.odb flow/eco_hold.tcl flow/eco_route.tcl flow/clock_gates.tcl $(COMMON) $(SDC),Clock tree|Routing|Wire parasitics|ECO)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 	$(call run_stage,eco_mbist,MODE=mbist ECO_IN=drt ECO_OUT=eco_mbist $(OPENROAD_RUN) flow/eco_hold.tcl)
-	$(call run_stage,eco_shift,MODE=shift ECO_IN=eco_mbist ECO_OUT=eco_shift $(OPENROAD_RUN) flow/eco_hold.tcl)
+	$(call run_stage,eco_func,MODE=func ECO_IN=eco_mbist ECO_OUT=eco_func $(OPENROAD_RUN) flow/eco_hold.tcl)
+	$(call run_stage,eco_shift,MODE=shift ECO_IN=eco_func ECO_OUT=eco_shift $(OPENROAD_RUN) flow/eco_hold.tcl)
 	$(call run_stage,eco_route,STAGE_THREADS=$(DRT_THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(DRT_THREADS) flow/eco_route.tcl)
 
 # Final database, DEF and netlist

@@ -1,9 +1,16 @@
 # Timing repair on the routed database, one mode a session
 #
-# MODE names the constraints (mbist, then shift), ECO_IN the stage read and
-# ECO_OUT the stage written. The wiring is extracted with the kit's rules,
-# scaled to each corner as the sign-off timing does, and hold is repaired at
-# both corners; in mbist, slew, capacitance and setup are repaired first.
+# MODE names the constraints (mbist, then func, then shift), ECO_IN the
+# stage read and ECO_OUT the stage written. The wiring is extracted with the
+# kit's rules, scaled to each corner as the sign-off timing does, and hold
+# is repaired at both corners; in mbist, slew, capacitance and setup are
+# repaired first. func is a session of its own since mbist's case analysis
+# turns off functional paths (the steering memories' write data among
+# them) whose hold the tree and routing stages' cells had covered: on a
+# trial on clean_ninth's routed database with the mbist and shift sessions
+# alone, u_resolver.g_steer[2].u_steer.write_data_launch[54]_reg/D read
+# -0.598 ns of hold in func. Each session writes the setup slack of every
+# endpoint (ECO_OUT.setup) for the next one's hold repair.
 # New and changed cells are legalized, the incremental global
 # router gives their nets new guides, and the names of every net whose pins
 # were added, resized or moved are written to ECO_OUT.nets for the routing
@@ -268,7 +275,10 @@ proc split_slow_clock_nets {block bar buffer_master radius} {
 # fanout tree. A hold cell goes when the setup slack through it is under
 # the bar and the hold slack through it, less the cell's own least delay,
 # stays over the margin; the hold repair that follows puts back at the
-# loads what hold then needs. Sets ::eco_pruned_nets to the nets that
+# loads what hold then needs. With no margin given every such cell goes:
+# in clean_ninth hold23326 was kept for 0.086 ns of hold slack in mbist and
+# carried the worst setup path of the run (-1.941 ns), where a delay in
+# front of the one pin that needed it would have cost that path nothing. Sets ::eco_pruned_nets to the nets that
 # took the loads, and returns the cells taken out.
 proc prune_hold_cells {block setup_bar hold_margin} {
   set ::eco_pruned_nets {}
@@ -291,7 +301,7 @@ proc prune_hold_cells {block setup_bar hold_margin} {
     set hold [get_property $pin slack_min]
     set edge [get_timing_edges -from [get_pins $name/A] -to $pin]
     set delay [expr {min([get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
-    if {$hold eq "" || $hold - $delay < $hold_margin} {
+    if {$hold_margin ne "" && ($hold eq "" || $hold - $delay < $hold_margin)} {
       puts [format "Hold cell %s kept: setup %.3f, hold %.3f, delay %.3f ns" $name $setup $hold $delay]
       continue
     }
@@ -315,45 +325,202 @@ proc prune_hold_cells {block setup_bar hold_margin} {
   return $removed
 }
 
-# Give each scan input that misses hold in shift a buffer of its own
-# In shift, scan_en holds every flip-flop on SCD, so the functional paths
-# from a register's Q are not timed, and hold repair put its delay where
-# the most endpoints shared it: in front of the whole fanout of Q. In
-# eco_eighth the shift session put hold27839 (sg13g2_dlygate4sd3_1,
-# 0.611 ns) between u_covariance.u_lane1.row_im[1]_reg/Q and all its loads
-# for the scan input behind them, and that path missed setup in func by
-# 0.291 ns at sign-off, the worst of the run. A buffer beside the flip-flop
-# that drives its SCD alone leaves the repair a driver whose only load is
-# the scan input. Returns the number of buffers added.
-proc isolate_scan_inputs {block buffer_master margin} {
-  set master [[ord::get_db] findMaster $buffer_master]
-  set added 0
-  foreach pin [get_pins -hierarchical */SCD] {
-    set slack [get_property $pin slack_min]
-    if {$slack eq "" || $slack eq "INF" || $slack >= $margin} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    set loads 0
-    foreach other [$net getITerms] {
-      if {![$other isOutputSignal]} { incr loads }
+# Repair hold at each failing endpoint, in front of its pin
+# repair_timing puts its delay at the first driver on the path whose setup
+# slack allows it, in the session's mode, and so in front of every load
+# behind that driver. In clean_ninth the shift session put hold28037
+# (sg13g2_dlygate4sd3_1, 0.778 ns at slow) on the output of
+# u_ingress.snapshot_valid_reg, whose only load was the chain of two
+# earlier hold cells; shift times no functional path, and the register's
+# path to itself then missed setup by 1.941 ns at sign-off, the worst of
+# the run; the buffer that the session had put in front of the scan input
+# behind it (scan_isolate_18) did not help, since the repair walks from the
+# path's start and found the delay cells there first. Here each endpoint
+# that misses hold (a register, clock-gate or
+# memory input) gets a chain of delay cells between its net and its pin,
+# so that only the paths into that pin are slowed, and only as far as that
+# pin's setup slack allows: the live slack in a mode that times the logic
+# (mbist, func), and the slack that the earlier sessions wrote (guard) less
+# the cells put in front of the pin since. One cell per pin and pass, the
+# shortest that covers what the pin lacks; a cell that takes the pin's
+# setup slack under setup_margin comes off again. Ports are left to
+# repair_timing. Returns the cells added.
+proc hold_cell_delay {name min_max} {
+  set delay 0.0
+  foreach edge [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/X]] {
+    foreach rf {rise fall} {
+      set value [get_property $edge delay_${min_max}_$rf]
+      if {$value ne "" && $value > $delay} { set delay $value }
     }
-    if {$loads < 2 && ![llength [$net getBTerms]]} continue
-    set name [unique_name $block "scan_isolate_$added"]
-    set buffer [odb::dbInst_create $block $master $name]
-    set branch [odb::dbNet_create $block "${name}_net"]
-    $iterm disconnect
-    $iterm connect $branch
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    lassign [[$iterm getInst] getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr added
   }
-  puts "Scan inputs given a buffer of their own: $added"
+  return $delay
+}
+proc guarded_setup_slack {name pin live guard} {
+  set setup 1e9
+  if {$live} {
+    set value [get_property $pin slack_max]
+    if {$value ne "" && $value ne "INF"} { set setup $value }
+  }
+  if {[dict size $guard]} {
+    # a pin that the earlier sessions did not time: with no live slack
+    # either, no delay goes in front of it
+    if {![dict exists $guard $name]} { return [expr {$live ? $setup : -1e9}] }
+    set base [dict get $guard $name]
+    if {[dict exists $::load_hold_chains $name]} {
+      foreach other [dict get $::load_hold_chains $name] {
+        set base [expr {$base - [hold_cell_delay $other max]}]
+      }
+    }
+    set setup [expr {min($setup, $base)}]
+  }
+  return $setup
+}
+proc repair_hold_at_loads {block masters margin setup_margin max_chain passes live guard tag} {
+  global flow_dir
+  # delay cells: name, and an estimate of the least delay at the fast corner
+  # to pick the shortest that covers a pin's lack
+  set added 0
+  set refused [dict create]
+  if {![info exists ::load_hold_chains]} { set ::load_hold_chains [dict create] }
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set lacking [dict create]
+    foreach end [find_timing_paths -path_delay min -group_path_count 1000000 \
+                   -endpoint_path_count 1 -slack_max $margin] {
+      set pin [$end pin]
+      if {[$pin is_top_level_port]} continue
+      set name [get_full_name $pin]
+      set slack [$end slack]
+      if {![dict exists $lacking $name] || $slack < [lindex [dict get $lacking $name] 0]} {
+        dict set lacking $name [list $slack $pin]
+      }
+    }
+    set inserted {}
+    dict for {name entry} $lacking {
+      lassign $entry slack pin
+      if {[dict exists $refused $name]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set chain [expr {[dict exists $::load_hold_chains $name] ? [dict get $::load_hold_chains $name] : {}}]
+      if {[llength $chain] >= $max_chain} {
+        dict set refused $name "chain of $max_chain"
+        continue
+      }
+      set lack [expr {$margin - $slack}]
+      set choice [lindex $masters end 0]
+      foreach entry $masters {
+        lassign $entry master estimate
+        if {$estimate >= $lack} { set choice $master; break }
+      }
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $choice] \
+                  [unique_name $block "load_hold_${tag}_$added"]]
+      set stub [odb::dbNet_create $block "[$cell getName]_net"]
+      $iterm disconnect
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $stub
+      $iterm connect $stub
+      $cell setLocation {*}[[$iterm getInst] getLocation]
+      $cell setPlacementStatus PLACED
+      lappend chain [$cell getName]
+      dict set ::load_hold_chains $name $chain
+      lappend inserted [list $name [$cell getName] $iterm $net $stub $cell $pin]
+      incr added
+    }
+    puts [format "Hold at loads, pass %d: %d pins under %.3f ns, %d cells" $pass \
+      [dict size $lacking] $margin [llength $inserted]]
+    if {![llength $inserted]} break
+    estimate_parasitics -placement
+    read_parasitics
+    # the setup guard: take off a cell that leaves its pin under the margin
+    set removed 0
+    foreach entry $inserted {
+      lassign $entry name cell_name iterm net stub cell pin
+      set setup [guarded_setup_slack $name $pin $live $guard]
+      if {$setup >= $setup_margin} continue
+      # the cell is the last of the pin's chain: the pin goes back to its net
+      $iterm disconnect
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $stub
+      $iterm connect $net
+      dict set ::load_hold_chains $name [lrange [dict get $::load_hold_chains $name] 0 end-1]
+      dict set refused $name [format "setup %.3f ns with the cell" $setup]
+      incr removed
+      incr added -1
+    }
+    if {$removed} {
+      puts "Hold at loads, pass $pass: $removed cells taken off again for setup"
+      estimate_parasitics -placement
+      read_parasitics
+    }
+  }
+  dict for {name reason} $refused {
+    puts "Hold at loads: $name left to repair_timing ($reason)"
+  }
+  # the cells' delays as placed, for the estimates in flow/settings.tcl
+  set delays [dict create]
+  dict for {name chain} $::load_hold_chains {
+    foreach cell $chain {
+      set inst [$block findInst $cell]
+      if {$inst eq "NULL"} continue
+      dict lappend delays [[$inst getMaster] getName] [hold_cell_delay $cell min]
+    }
+  }
+  dict for {master values} $delays {
+    puts [format "Hold at loads: %s, %d cells, least delay %.3f to %.3f ns" $master \
+      [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  puts "Hold at loads: $added cells, [dict size $refused] pins refused"
   return $added
+}
+
+# Write the setup slack of every timing endpoint that the hold repair may
+# delay, for the later sessions' guard: the live slack, and no more than
+# the earlier sessions' guard less the cells put in front of the pin since
+proc write_setup_guard {file_name guard} {
+  set file [open $file_name.tmp w]
+  set count 0
+  foreach pattern {*/D */SCD */SCE */RESET_B */GATE */A_* */B_*} {
+    foreach pin [get_pins -quiet -hierarchical $pattern] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![$master isSequential] \
+            && ![string match sg13g2_*lgcp* [$master getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set value [get_property $pin slack_max]
+      if {$value eq "" || $value eq "INF"} continue
+      set name [get_full_name $pin]
+      if {[dict exists $guard $name]} {
+        set value [expr {min($value, [guarded_setup_slack $name $pin 0 $guard])}]
+      }
+      puts $file "$name\t$value"
+      incr count
+    }
+  }
+  close $file
+  if {!$count} { error "setup guard: no endpoint slack to write" }
+  file rename -force $file_name.tmp $file_name
+  puts "Setup guard: $count endpoint slacks written to $file_name"
+}
+proc read_setup_guard {file_name} {
+  if {![file isfile $file_name]} {
+    error "no setup guard $file_name: the earlier session writes it"
+  }
+  set guard [dict create]
+  set file [open $file_name]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq ""} continue
+    lassign [split $line \t] name value
+    if {![string is double -strict $value]} {
+      error "setup guard $file_name: unparsed line '$line'"
+    }
+    dict set guard $name $value
+  }
+  close $file
+  if {![dict size $guard]} { error "setup guard $file_name is empty" }
+  return $guard
 }
 
 # Repair hold
@@ -395,23 +562,38 @@ if {$mode eq "mbist"} {
   # Rebuffer chains are pure delay on the paths they sit on (flow/common.tcl)
   remove_rebuffer_chains $block
 }
-if {$mode eq "shift"} {
-  if {[isolate_scan_inputs $block $scan_isolation_buffer $eco_hold_margin] > 0} {
-    estimate_parasitics -placement
-    read_parasitics
-  }
+# Hold at the failing pins first, each guarded by its own setup slack: the
+# live slack in mbist and func, and the slack that the earlier sessions
+# wrote (mbist for func, func for shift); repair_timing then takes what is
+# left (ports, and pins whose setup could not pay), keeping to the setup
+# slack of the session's mode.
+set guard_in [dict get {mbist "" func eco_mbist shift eco_func} $mode]
+set guard [expr {$guard_in eq "" ? [dict create] : [read_setup_guard $flow_dir/$guard_in.setup]}]
+set live [expr {$mode ne "shift"}]
+if {![info exists ::load_hold_chains]} { set ::load_hold_chains [dict create] }
+proc repair_hold_round {block live guard round} {
+  global eco_load_hold_cells eco_hold_margin eco_load_hold_setup_margin \
+    eco_load_hold_max_chain eco_load_hold_passes mode
+  repair_hold_at_loads $block $eco_load_hold_cells $eco_hold_margin $eco_load_hold_setup_margin \
+    $eco_load_hold_max_chain $eco_load_hold_passes $live $guard ${mode}_$round
+  repair_timing -hold -hold_margin $eco_hold_margin
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold_round $block $live $guard 1
 # Repair the slews and loads that the hold buffers made, then hold again
 # On eco_fifth five memory inputs read up to 0.805 ns of slew against
 # 0.595 ns, and a steering register drove 348 fF against 300 fF, all on
 # nets that the hold repair had changed after the slew repair.
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-isolate_macro_inputs $block $weak_driver_buffer $macro_pin_slew_bar $macro_halo $row_height
-buffer_heavy_outputs $block $heavy_output_buffer
-estimate_parasitics -placement
-read_parasitics
-repair_timing -hold -hold_margin $eco_hold_margin
+if {$mode ne "func"} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  isolate_macro_inputs $block $weak_driver_buffer $macro_pin_slew_bar $macro_halo $row_height
+  buffer_heavy_outputs $block $heavy_output_buffer
+  estimate_parasitics -placement
+  read_parasitics
+  repair_hold_round $block $live $guard 2
+}
+if {$mode ne "shift"} {
+  write_setup_guard $flow_dir/$stage_out.setup $guard
+}
 
 # Legalize only the new and resized cells
 # With every cell free, legalizing six buffers moved 5,249 cells by up to

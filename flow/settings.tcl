@@ -250,11 +250,26 @@ set eco_setup_repair_sequence "sizeup,swap,buffer,clone,split"
 # leaves them on the driver: about the reach of one leaf cluster of eight
 # registers, well inside the 350 um nets that routing made slow
 set eco_clock_slew_radius 60
-# Hold cells come off paths whose setup slack is under this bar, where the
-# hold slack less the cell's delay keeps this margin (the ECO's hold margin
-# of 0.08 ns, and the hold repair after it puts back what is missing)
+# Hold cells come off paths whose setup slack is under this bar, all of
+# them (no hold margin is asked of what is left), since the hold repair at
+# the pins puts back in front of each pin what that pin needs
 set eco_prune_setup_bar 0.0
-set eco_prune_hold_margin 0.08
-# Buffer that the ECO's shift session puts in front of each scan input
-# that misses hold, so that hold repair delays the scan path alone
-set scan_isolation_buffer sg13g2_buf_1
+set eco_prune_hold_margin ""
+# Hold repair at the failing pins (flow/eco_hold.tcl): the cells with an
+# estimate of each one's least delay at the fast corner (ns), of which the
+# shortest that covers a pin's lack is taken; the setup slack that a pin
+# must keep; the longest chain in front of one pin; and the passes. On the
+# first trial on clean_ninth's routed database sg13g2_dlygate4sd1_1 read
+# 0.074 ns in a chain, not the 0.12 first assumed, and six passes of it
+# left two pins short; sg13g2_dlygate4sd3_1 reads 0.25 to 0.29 ns in the
+# earlier ECO logs. buf_1 and dlygate4sd2_1 are estimates; the session
+# prints the delays as placed.
+set eco_load_hold_cells {
+  {sg13g2_buf_1 0.04}
+  {sg13g2_dlygate4sd1_1 0.07}
+  {sg13g2_dlygate4sd2_1 0.12}
+  {sg13g2_dlygate4sd3_1 0.25}
+}
+set eco_load_hold_setup_margin 0.1
+set eco_load_hold_max_chain 8
+set eco_load_hold_passes 8
