@@ -389,7 +389,7 @@ proc repair_hold_at_loads {block masters margin setup_margin max_chain passes li
       set pin [$end pin]
       if {[$pin is_top_level_port]} continue
       set name [get_full_name $pin]
-      set slack [$end slack]
+      set slack [sta::time_sta_ui [$end slack]]
       if {![dict exists $lacking $name] || $slack < [lindex [dict get $lacking $name] 0]} {
         dict set lacking $name [list $slack $pin]
       }

@@ -258,12 +258,11 @@ set eco_prune_hold_margin ""
 # Hold repair at the failing pins (flow/eco_hold.tcl): the cells with an
 # estimate of each one's least delay at the fast corner (ns), of which the
 # shortest that covers a pin's lack is taken; the setup slack that a pin
-# must keep; the longest chain in front of one pin; and the passes. On the
-# first trial on clean_ninth's routed database sg13g2_dlygate4sd1_1 read
-# 0.074 ns in a chain, not the 0.12 first assumed, and six passes of it
-# left two pins short; sg13g2_dlygate4sd3_1 reads 0.25 to 0.29 ns in the
-# earlier ECO logs. buf_1 and dlygate4sd2_1 are estimates; the session
-# prints the delays as placed.
+# must keep; the longest chain in front of one pin; and the passes. As
+# placed on the trials on clean_ninth's routed database,
+# sg13g2_dlygate4sd1_1 read 0.074 ns and sg13g2_dlygate4sd2_1 0.127 to
+# 0.176 ns; sg13g2_dlygate4sd3_1 reads 0.19 to 0.44 ns in the earlier ECO
+# logs, and buf_1 is an estimate. The session prints the delays as placed.
 set eco_load_hold_cells {
   {sg13g2_buf_1 0.04}
   {sg13g2_dlygate4sd1_1 0.07}
