@@ -515,11 +515,14 @@ proc balance_clock_tree {block root_net buffer_master step tolerance quantile ma
   # The registers that enable the unit clock gates stay early: those gates
   # stand beside the root, so their enable paths start behind the tree's
   # full depth and end at its top (-0.53 ns at cts once balanced).
+  # With no pattern given, they are balanced like the rest.
   set kept 0
-  foreach iterm [unit_gate_enablers $block $early_gates] {
-    if {[dict exists $arrival $iterm]} {
-      dict set arrival $iterm 1e9
-      incr kept
+  if {$early_gates ne ""} {
+    foreach iterm [unit_gate_enablers $block $early_gates] {
+      if {[dict exists $arrival $iterm]} {
+        dict set arrival $iterm 1e9
+        incr kept
+      }
     }
   }
   puts "Clock balance: $kept registers enabling the unit gates are kept early"

@@ -110,7 +110,8 @@ fix_macro_clock_drivers $block $macro_clock_drivers
 foreach step $clock_balance_steps {
   estimate_parasitics -placement
   balance_clock_tree $block clk $clock_balance_buffer $step $clock_balance_tolerance \
-    $clock_balance_quantile $clock_balance_max_chain $clock_balance_skip $unit_gate_pattern
+    $clock_balance_quantile $clock_balance_max_chain $clock_balance_skip \
+    [expr {$clock_balance_keep_enablers_early ? $unit_gate_pattern : ""}]
   detailed_placement
 }
 estimate_parasitics -placement

@@ -336,15 +336,20 @@ proc prune_hold_cells {block setup_bar hold_margin} {
 # the run; the buffer that the session had put in front of the scan input
 # behind it (scan_isolate_18) did not help, since the repair walks from the
 # path's start and found the delay cells there first. Here each endpoint
-# that misses hold (a register, clock-gate or
-# memory input) gets a chain of delay cells between its net and its pin,
-# so that only the paths into that pin are slowed, and only as far as that
-# pin's setup slack allows: the live slack in a mode that times the logic
-# (mbist, func), and the slack that the earlier sessions wrote (guard) less
-# the cells put in front of the pin since. One cell per pin and pass, the
-# shortest that covers what the pin lacks; a cell that takes the pin's
-# setup slack under setup_margin comes off again. Ports are left to
-# repair_timing. Returns the cells added.
+# that misses hold (a register, clock-gate or memory input) gets a chain of
+# delay cells between its net and its pin, so that only the paths into
+# that pin are slowed, and only as far as that pin's setup slack allows:
+# the live slack in a mode that times the logic (mbist, func), and the
+# slack that the earlier sessions wrote (guard) less the cells put in
+# front of the pin since. Where the pin's setup cannot pay, the cell goes
+# in front of the next input back along the pin's worst hold path whose
+# setup can: the hold path may share the pin with a long setup path but
+# not its whole way (u_covariance.clock_gate_26_clone_2/GATE on the first
+# run of this repair: hold -0.113 ns from u_covariance.u_lane0.reading_reg
+# through u_covariance.cell_10963/A2, setup slack 5.84 ns at that input).
+# One cell per site and pass, the shortest that covers what the pin lacks;
+# a cell that takes its site's setup slack under setup_margin comes off
+# again. Ports are left to repair_timing. Returns the cells added.
 proc hold_cell_delay {name min_max} {
   set delay 0.0
   foreach edge [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/X]] {
@@ -381,6 +386,7 @@ proc repair_hold_at_loads {block masters margin setup_margin max_chain passes li
   # to pick the shortest that covers a pin's lack
   set added 0
   set refused [dict create]
+  set given_up [dict create]
   if {![info exists ::load_hold_chains]} { set ::load_hold_chains [dict create] }
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set lacking [dict create]
@@ -390,14 +396,43 @@ proc repair_hold_at_loads {block masters margin setup_margin max_chain passes li
       if {[$pin is_top_level_port]} continue
       set name [get_full_name $pin]
       set slack [sta::time_sta_ui [$end slack]]
-      if {![dict exists $lacking $name] || $slack < [lindex [dict get $lacking $name] 0]} {
-        dict set lacking $name [list $slack $pin]
+      if {[dict exists $lacking $name] && $slack >= [lindex [dict get $lacking $name] 0]} continue
+      # the sites where a cell may go: the pin, then the inputs of the
+      # path's cells back to its launching register, nearest first
+      set sites [list $pin]
+      foreach site [lrange [[$end path] pins] 1 end] {
+        if {[$site is_top_level_port]} break
+        set site_iterm [sta::sta_to_db_pin $site]
+        if {$site_iterm eq "NULL"} break
+        if {[[[$site_iterm getInst] getMaster] isSequential]} break
+        if {![$site_iterm isInputSignal]} continue
+        lappend sites $site
       }
+      dict set lacking $name [list $slack $sites]
     }
     set inserted {}
+    set used [dict create]
     dict for {name entry} $lacking {
-      lassign $entry slack pin
-      if {[dict exists $refused $name]} continue
+      lassign $entry slack sites
+      # the first site whose setup has not refused a cell already; a site
+      # that another pin's path took in this pass waits for the next, so
+      # that the cell the guard may take off is always the chain's last
+      set pin ""
+      set busy 0
+      foreach site $sites {
+        set site_name [get_full_name $site]
+        if {[dict exists $refused $site_name]} continue
+        if {[dict exists $used $site_name]} { set busy 1; break }
+        set pin $site
+        break
+      }
+      if {$busy} continue
+      if {$pin eq ""} {
+        dict set given_up $name [llength $sites]
+        continue
+      }
+      dict set used [get_full_name $pin] 1
+      set name [get_full_name $pin]
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL" || [$iterm isOutputSignal]} continue
       set net [$iterm getNet]
@@ -455,7 +490,10 @@ proc repair_hold_at_loads {block masters margin setup_margin max_chain passes li
     }
   }
   dict for {name reason} $refused {
-    puts "Hold at loads: $name left to repair_timing ($reason)"
+    puts "Hold at loads: no cell in front of $name ($reason)"
+  }
+  dict for {name count} $given_up {
+    puts "Hold at loads: $name left to repair_timing (no site of $count on its path could pay)"
   }
   # the cells' delays as placed, for the estimates in flow/settings.tcl
   set delays [dict create]
@@ -470,39 +508,36 @@ proc repair_hold_at_loads {block masters margin setup_margin max_chain passes li
     puts [format "Hold at loads: %s, %d cells, least delay %.3f to %.3f ns" $master \
       [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
-  puts "Hold at loads: $added cells, [dict size $refused] pins refused"
+  puts "Hold at loads: $added cells, [dict size $refused] sites refused, [dict size $given_up] pins left"
   return $added
 }
 
-# Write the setup slack of every timing endpoint that the hold repair may
-# delay, for the later sessions' guard: the live slack, and no more than
-# the earlier sessions' guard less the cells put in front of the pin since
+# Write the setup slack of every input pin that the hold repair may delay
+# (register, clock-gate and memory inputs, and the inputs of the cells on
+# their paths), for the later sessions' guard: the live slack, and no more
+# than the earlier sessions' guard less the cells put in front of the pin
+# since
 proc write_setup_guard {file_name guard} {
   set file [open $file_name.tmp w]
   set count 0
-  foreach pattern {*/D */SCD */SCE */RESET_B */GATE */A_* */B_*} {
-    foreach pin [get_pins -quiet -hierarchical $pattern] {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {![$master isBlock] && ![$master isSequential] \
-            && ![string match sg13g2_*lgcp* [$master getName]]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      set value [get_property $pin slack_max]
-      if {$value eq "" || $value eq "INF"} continue
-      set name [get_full_name $pin]
-      if {[dict exists $guard $name]} {
-        set value [expr {min($value, [guarded_setup_slack $name $pin 0 $guard])}]
-      }
-      puts $file "$name\t$value"
-      incr count
+  foreach pin [get_pins -quiet -hierarchical *] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set value [get_property $pin slack_max]
+    if {$value eq "" || $value eq "INF"} continue
+    set name [get_full_name $pin]
+    if {[dict exists $guard $name]} {
+      set value [expr {min($value, [guarded_setup_slack $name $pin 0 $guard])}]
     }
+    puts $file "$name\t$value"
+    incr count
   }
   close $file
-  if {!$count} { error "setup guard: no endpoint slack to write" }
+  if {!$count} { error "setup guard: no pin slack to write" }
   file rename -force $file_name.tmp $file_name
-  puts "Setup guard: $count endpoint slacks written to $file_name"
+  puts "Setup guard: $count pin slacks written to $file_name"
 }
 proc read_setup_guard {file_name} {
   if {![file isfile $file_name]} {

@@ -164,6 +164,16 @@ set clock_balance_tolerance 0.1
 set clock_balance_steps {0.25 0.15}
 set clock_balance_max_chain 8
 set clock_balance_skip u_desp_clk_mux.u_mux
+# Whether the registers that enable the unit gates stay early in the
+# balance. They did while the unit gates stood beside the root, at the top
+# of the tree. Since the gates are cloned by region (bc2506b) their clones
+# sit 1.2 to 1.5 ns into the tree, and the 45 enablers, clocked at about
+# 1.45 ns on the ungated branch, launched into registers arriving up to
+# 4.3 ns: clean_ninth's hold repair strung 2.1 to 2.8 ns of delay cells
+# after u_ingress.snapshot_valid_reg and u_covariance.u_lane0.reading_reg
+# (setup -1.941 and -1.260 ns at sign-off), and u_egress.skid_valid_reg
+# stood 0.788 ns ahead of the mean of clk's port registers (0.5 allowed).
+set clock_balance_keep_enablers_early 0
 # Clock-pin slew at the slow corner above which the ECO splits a clock net:
 # sign-off's 150 ps at typical, at the slow cells' 1.5 times and less 10%
 set clock_slew_bar 0.20
