@@ -173,7 +173,15 @@ set clock_balance_skip u_desp_clk_mux.u_mux
 # after u_ingress.snapshot_valid_reg and u_covariance.u_lane0.reading_reg
 # (setup -1.941 and -1.260 ns at sign-off), and u_egress.skid_valid_reg
 # stood 0.788 ns ahead of the mean of clk's port registers (0.5 allowed).
-set clock_balance_keep_enablers_early 0
+# Balanced with the rest on a trial on clean_ninth's placement, clk's port
+# registers came within 0.25 ns of their mean at the end of the tree stage
+# (setup -0.048 ns), but global route ended at -1.36 ns (TNS -49.90)
+# against clean_ninth's -0.45 ns: its hold repair, which still puts its
+# cells at the driver, strung up to 1.5 ns cells on the worst paths
+# (u_tracker.u_basis1.write_data_launch[25]_reg, -1.597 ns on the
+# placement estimate). They stay early until those stages repair hold at
+# the pins as the ECO does (runs/tenth_pass.rst).
+set clock_balance_keep_enablers_early 1
 # Clock-pin slew at the slow corner above which the ECO splits a clock net:
 # sign-off's 150 ps at typical, at the slow cells' 1.5 times and less 10%
 set clock_slew_bar 0.20
