@@ -273,7 +273,7 @@ set eco_clock_slew_radius 60
 # the pins puts back in front of each pin what that pin needs
 set eco_prune_setup_bar 0.0
 set eco_prune_hold_margin ""
-# Hold repair at the failing pins (flow/eco_hold.tcl): the cells with an
+# Hold repair at the failing pins (flow/hold_repair.tcl, in the ECO): the cells with an
 # estimate of each one's least delay at the fast corner (ns), of which the
 # shortest that covers a pin's lack is taken; the setup slack that a pin
 # must keep; the longest chain in front of one pin; and the passes. As
