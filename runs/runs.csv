@@ -70,3 +70,7 @@ eco_eighth,742c05b (stages before the ECO from clean_eighth),ECO routed with the
 cts_ninth,cffb8c5 (clean clone),clock tree and repair,-0.10,-0.26,0.05,,,5.367,,,,ninth_pass.rst
 grt_ninth,cffb8c5 (clean clone),global route,-0.45,-17.70,0.02,0,,5.367,,,,ninth_pass.rst
 clean_ninth,cffb8c5 (clean clone; flow of 9beee64),ECO routed with the routes kept and sign-off,-1.941,-73.38,-0.031,0,0 (density not checked),5.367,1.722,49.9,98949,ninth_pass.rst
+cts_tenth_balanced,dea3d1a (trial on clean_ninth's placement),clock tree and repair,-0.048,-0.34,0.027,,,5.367,,,,tenth_pass.rst
+grt_tenth_balanced,dea3d1a (trial on clean_ninth's placement),global route,-1.36,-49.90,0.02,0,,5.367,,,,tenth_pass.rst
+grt_tenth_pins_a,trial on clean_ninth's placement (hold at the pins in every stage; not committed),global route,-0.66,-18.82,-0.20,0,,5.367,,,,tenth_pass.rst
+eco_tenth,0e68ecf (stages before the ECO from clean_ninth),ECO routed with the routes kept and sign-off,-1.109,-15.66,-0.160,0,0 (density not checked),5.367,1.726,50.0,99753,tenth_pass.rst

@@ -41,10 +41,10 @@ project's own checks fail and have rows too: the clock insertion delay
 acquisition against 80%).
 
 Figures below are from `clean_seventh` unless a row names another run. The
-commits after 48dc740 change the flow as well (the eighth and ninth passes,
-whose runs are described below the table, the latest `clean_ninth`); the
-table and the release are 48dc740's, since no later run has a better setup
-figure.
+commits after 48dc740 change the flow as well (the eighth, ninth and tenth
+passes, whose runs are described below the table, the latest `eco_tenth`);
+the table and the release are 48dc740's, since no later run has a better
+setup figure.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -131,6 +131,36 @@ isolates every endpoint that misses hold in `shift`, memory inputs
 included, before each `shift` hold repair. Its routed picture is
 `runs/routed_ninth.png`.
 
+The tenth pass (`runs/tenth_pass.rst`) moved the ECO's hold repair to the
+pins that need it: every hold cell on a failing setup path comes off, and
+each endpoint that then misses hold gets delay cells in front of its own
+pin, as far as that pin's setup slack allows, in an `mbist`, a new `func`
+and a `shift` session, each guarding the next with its setup slacks. Its
+run `eco_tenth` is `make signoff SIGNOFF_FLAGS=--record` in a fresh clone
+at 0e68ecf whose build folder was a copy of `clean_ninth`'s, so only the
+ECO, the final database and the sign-off ran again (not a run from an empty
+build folder). It ended
+`SIGNOFF OPEN modbury_sst (not signed off): 24 passed; open: rtl, slack,
+clocks, electrical`. Setup went from -1.941 to -1.109 ns (62 of 25,382
+endpoints, 15.66 ns in all); the worst path is now logic and wire into the
+ingress clock gates from `u_ingress.u_sync_request.stage2_reg`, whose clock
+the branch balance delayed by 0.93 ns. Hold misses by 0.160 ns in `shift`
+at the slow corner from `s_axis_tvalid` (7 endpoints), behind the ingress
+clock multiplexer, whose output drives 367.4 fF at 1.17 ns of slew, and by
+0.049 ns on one scan input at the fast corner. Two outputs exceed the
+capacitance limit, one of them a new hold cell placed at a memory's origin
+(7a03b38 places them in the channel). The clocks' misses are
+`clean_ninth`'s, as the tree is the same. The rtl proof failed in the whole
+run as before (its `tool:` row). Own checks: tracking 80.4% (open), idle
+11.3%, insertion 4.365 ns (open), utilization 50.0%, gating 97.0%, current
+density at 86.0% of its limit, scan and reset pass, BIST passes in
+simulation with one BIST path 0.154 ns short at the slow corner. Balancing
+the unit gates' enablers with the other registers, and the same hold repair
+at the pins in the tree and global-route stages, were tried on
+`clean_ninth`'s placement and did not gain at global route (-1.36 and
+-0.66 ns against -0.45 ns); the flow keeps neither. Its routed picture is
+`runs/routed_tenth.png`.
+
 The block is flat, so the sign-off's flat timing across a hierarchy does not
 apply to it.
 
@@ -142,7 +172,7 @@ is **not signed off**. `make signoff` from a clean clone at that commit gave
 on the same build gave
 `SIGNOFF FAIL modbury_sst (not signed off): 24 passed; failed: antenna, slack, clocks, electrical, record`.
 The release bars fail every open item. (At later commits, `signoff/pending`
-carries the figures of the latest run, `clean_ninth`.) Antenna failed on its stale pending
+carries the figures of the latest run, `eco_tenth`.) Antenna failed on its stale pending
 row and record on `runs/signoff.csv`, which held `eco_sixth`'s figures
 until the make run's `--record` wrote this run's. The pending rows at the
 release:
