@@ -200,16 +200,23 @@ proc clock_network_nets {block ports} {
 # test-enable gate (drive strength 1) then drives alone. On the routed
 # estimate one such net, 340 um across, came to 0.20 pF, a 1.5 ns slew and
 # 1.2 ns of delay at the slow corner, and its registers missed hold by
-# 0.9 ns. Returns the number of buffers added.
+# 0.9 ns. The ingress clock multiplexer (clock_mux_pattern) is driven so
+# too: in eco_tenth its sg13g2_mux2_2 drove 367.4 fF at 1.17 ns of slew
+# to the ingress registers' subtree, which then arrived 1.35 ns after
+# clk's port registers in shift and missed hold from s_axis_tvalid.
+# Returns the number of buffers added.
 proc buffer_clock_gate_outputs {block buffer_master min_span} {
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $buffer_master]
   set added 0
   foreach inst [$block getInsts] {
-    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    set pin GCLK
+    if {[regexp $::clock_mux_pattern [$inst getName]]} {
+      set pin X
+    } elseif {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
       continue
     }
-    set output [[$inst findITerm GCLK] getNet]
+    set output [[$inst findITerm $pin] getNet]
     if {$output eq "NULL"} {
       continue
     }
@@ -229,8 +236,8 @@ proc buffer_clock_gate_outputs {block buffer_master min_span} {
     set buffer [odb::dbInst_create $block $master [unique_name $block "${name}_drive"]]
     set stub [odb::dbNet_create $block [unique_name $block "${name}_gclk_stub"]]
     $stub setSigType CLOCK
-    [$inst findITerm GCLK] disconnect
-    [$inst findITerm GCLK] connect $stub
+    [$inst findITerm $pin] disconnect
+    [$inst findITerm $pin] connect $stub
     [$buffer findITerm A] connect $stub
     [$buffer findITerm X] connect $output
     lassign [$inst getLocation] x y

@@ -164,6 +164,13 @@ set clock_balance_tolerance 0.1
 set clock_balance_steps {0.25 0.15}
 set clock_balance_max_chain 8
 set clock_balance_skip u_desp_clk_mux.u_mux
+# The ingress clock multiplexer, whose output is driven through a buffer
+# beside it like a clock gate's (buffer_clock_gate_outputs). Trial on
+# clean_ninth's placement, global-route estimate in shift: the mux output's
+# slew from 0.473 to 0.109 ns, the ingress registers 0.27 ns earlier
+# (u_ingress.g_entry[2].beat[96]_reg 3.885 to 3.615 ns), hold at
+# u_ingress.write_pointer[1]_reg/D from s_axis_tvalid 0.20 to 0.54 ns
+set clock_mux_pattern {^u_desp_clk_mux\.u_mux$}
 # Whether the registers that enable the unit gates stay early in the
 # balance. They did while the unit gates stood beside the root, at the top
 # of the tree. Since the gates are cloned by region (bc2506b) their clones
@@ -176,8 +183,9 @@ set clock_balance_skip u_desp_clk_mux.u_mux
 # Balanced with the rest on a trial on clean_ninth's placement, clk's port
 # registers came within 0.25 ns of their mean at the end of the tree stage
 # (setup -0.048 ns), but global route ended at -1.36 ns (TNS -49.90)
-# against clean_ninth's -0.45 ns: its hold repair, which still puts its
-# cells at the driver, strung up to 1.5 ns cells on the worst paths
+# against clean_ninth's -0.45 ns (-0.725 against -0.498 ns before its
+# hold repair): that repair, which still puts its cells at the driver,
+# strung up to 1.5 ns cells on the worst paths
 # (u_tracker.u_basis1.write_data_launch[25]_reg, -1.597 ns on the
 # placement estimate). They stay early until those stages repair hold at
 # the pins as the ECO does (runs/tenth_pass.rst).

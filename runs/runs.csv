@@ -74,3 +74,5 @@ cts_tenth_balanced,dea3d1a (trial on clean_ninth's placement),clock tree and rep
 grt_tenth_balanced,dea3d1a (trial on clean_ninth's placement),global route,-1.36,-49.90,0.02,0,,5.367,,,,tenth_pass.rst
 grt_tenth_pins_a,trial on clean_ninth's placement (hold at the pins in every stage; not committed),global route,-0.66,-18.82,-0.20,0,,5.367,,,,tenth_pass.rst
 eco_tenth,0e68ecf (stages before the ECO from clean_ninth),ECO routed with the routes kept and sign-off,-1.109,-15.66,-0.160,0,0 (density not checked),5.367,1.726,50.0,99753,tenth_pass.rst
+grt_tenth_base4,d68e1c4 (clean_ninth's tree stage, global route again at four threads),global route,-0.45,-17.70,0.02,0,,5.367,,,,tenth_pass.rst
+grt_tenth_mux,trial on clean_ninth's placement (multiplexer output driven by a buffer),global route,-1.34,-57.89,0.01,0,,5.367,,,,tenth_pass.rst

@@ -307,4 +307,24 @@ routing:
 - A clean run from an empty build folder with 7a03b38's ECO, whose cells in
   front of memory pins sit in the channel.
 
+After the run, the second item was tried at the tree stage and global
+route on clean_ninth's placement (the multiplexer's output driven through
+an ``sg13g2_buf_16`` beside it by ``buffer_clock_gate_outputs``, as the
+clock gates' are). A baseline of the unchanged flow's global route at the
+trial's four threads repeated clean_ninth's figures exactly (-0.45 ns, TNS
+-17.70 ns), so the trials above compare like with like. In ``shift``, on
+the global-route estimate, the multiplexer's output slew went from 0.473
+to 0.109 ns, the ingress registers' clock came 0.27 ns earlier
+(``u_ingress.g_entry[2].beat[96]_reg`` 3.885 to 3.615 ns, against 3.18 ns
+for a tracker port register) and the hold slack at
+``u_ingress.write_pointer[1]_reg/D`` from ``s_axis_tvalid`` went from
+0.20 to 0.54 ns. Global route's setup repair ended at -0.562 ns against
+-0.498 ns, but its hold repair then took the trial to -1.34 ns (TNS
+-57.89 ns) where the baseline's kept -0.45 ns: where that stage's
+driver-side repair puts its 179 to 196 cells decides the figure after it,
+so global route is judged here on the figure before its hold repair, and
+the ECO takes such cells off failing paths in any case (-0.725 ns for the
+balanced enablers above). The buffer is in the flow for the next clean
+run (commit after d68e1c4).
+
 The routed picture of the run is ``runs/routed_tenth.png``.
