@@ -158,8 +158,11 @@ simulation with one BIST path 0.154 ns short at the slow corner. Balancing
 the unit gates' enablers with the other registers, and the same hold repair
 at the pins in the tree and global-route stages, were tried on
 `clean_ninth`'s placement and did not gain at global route (-1.36 and
--0.66 ns against -0.45 ns); the flow keeps neither. Its routed picture is
-`runs/routed_tenth.png`.
+-0.66 ns against -0.45 ns); the flow keeps neither. Since a404d26 the
+flow drives the ingress clock multiplexer's output through a buffer (tried
+up to global route only: the ingress registers' clock in `shift` 0.27 ns
+earlier); 7a03b38 and a404d26 have not been through a routed run yet. Its
+routed picture is `runs/routed_tenth.png`.
 
 The block is flat, so the sign-off's flat timing across a hierarchy does not
 apply to it.
