@@ -128,7 +128,7 @@ $(FLOW_DIR)/drt.odb: $(FLOW_DIR)/drt.inputs
 # Timing repair on the extracted layout in the BIST, functional and shift
 # modes, then the layout routed again from its global routes
 $(FLOW_DIR)/eco.inputs: FORCE | $(FLOW_DIR)/drt.odb
-	$(call stamp,$(FLOW_DIR)/drt.odb flow/eco_hold.tcl flow/hold_repair.tcl flow/eco_route.tcl flow/clock_gates.tcl $(COMMON) $(SDC),Clock tree|Routing|Wire parasitics|ECO)
+	$(call stamp,$(FLOW_DIR)/drt.odb flow/eco_hold.tcl flow/merge_spef.py flow/hold_repair.tcl flow/eco_route.tcl flow/clock_gates.tcl $(COMMON) $(SDC),Clock tree|Routing|Wire parasitics|ECO)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 	$(call run_stage,eco_mbist,MODE=mbist ECO_IN=drt ECO_OUT=eco_mbist $(OPENROAD_RUN) flow/eco_hold.tcl)

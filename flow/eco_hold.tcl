@@ -3,8 +3,8 @@
 # MODE names the constraints (mbist, then func, then shift), ECO_IN the
 # stage read and ECO_OUT the stage written. The wiring is extracted with the
 # kit's rules, scaled to each corner as the sign-off timing does, and hold
-# is repaired at both corners; in mbist, slew, capacitance and setup are
-# repaired first. func is a session of its own since mbist's case analysis
+# is repaired at both corners; in mbist and func, slew, capacitance and
+# setup are repaired first. func is a session of its own since mbist's case analysis
 # turns off functional paths (the steering memories' write data among
 # them) whose hold the tree and routing stages' cells had covered: on a
 # trial on clean_ninth's routed database with the mbist and shift sessions
@@ -49,17 +49,82 @@ write_spef $flow_dir/${stage_out}_slow.spef
 adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
 write_spef $flow_dir/${stage_out}_fast.spef
 
-# Read the constraints between two reads of the parasitics
+# Nets whose routed wiring no longer matches their pins
+# The routed wires stay on until the routing session, so a net that an
+# earlier ECO session made has no wire, and one that it changed keeps the
+# wire of its old pins. OpenSTA's read_spef clears every net that the file
+# leaves out: in eco_tenth such nets read as pin loads alone in the func and
+# shift sessions (net20241, 445 um from wire20242 to fanout27163: 2 fF
+# against 100 fF estimated), and the sessions ended at -0.02 ns of setup
+# where sign-off read -1.109 ns on the same paths. These nets take the
+# placement estimate: those without wire, those named in the earlier
+# sessions' net lists, those of every cell that this session added, resized
+# or moved, and those that took the loads of a removed hold cell.
+set earlier_lists [dict get {mbist {} func {eco_mbist} shift {eco_mbist eco_func}} $mode]
+set ::stale_earlier [dict create]
+foreach list $earlier_lists {
+  set file [open $flow_dir/$list.nets]
+  foreach name [split [read $file] \n] {
+    if {$name ne ""} { dict set ::stale_earlier $name 1 }
+  }
+  close $file
+}
+proc stale_nets {block} {
+  set stale [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set name [$net getName]
+    if {[$net getWire] eq "NULL" || [dict exists $::stale_earlier $name]} {
+      dict set stale $name 1
+    }
+  }
+  if {[info exists ::before]} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      if {[dict exists $::before $name] && [dict get $::before $name] eq $state} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        dict set stale [$net getName] 1
+      }
+    }
+  }
+  if {[info exists ::eco_pruned_nets]} {
+    foreach name $::eco_pruned_nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        dict set stale $name 1
+      }
+    }
+  }
+  return [dict keys $stale]
+}
+
+# Read the parasitics: the extraction, and the placement estimate of the
+# stale nets, merged into one file a corner (flow/merge_spef.py)
 proc read_parasitics {} {
   global flow_dir stage_out
-  read_spef -corner slow $flow_dir/${stage_out}_slow.spef
-  read_spef -corner fast $flow_dir/${stage_out}_fast.spef
+  set block [ord::get_db_block]
+  set stale [stale_nets $block]
+  set file [open $flow_dir/${stage_out}_stale.txt w]
+  puts $file [join $stale \n]
+  close $file
+  estimate_parasitics -placement -spef_file $flow_dir/${stage_out}_estimate.spef
+  foreach corner {slow fast} {
+    exec python3 flow/merge_spef.py $flow_dir/${stage_out}_$corner.spef \
+      $flow_dir/${stage_out}_estimate_$corner.spef $flow_dir/${stage_out}_stale.txt \
+      $flow_dir/${stage_out}_merged_$corner.spef >@ stdout
+    read_spef -corner $corner $flow_dir/${stage_out}_merged_$corner.spef
+  }
+  puts "Parasitics: [llength $stale] nets on the placement estimate"
 }
 # A net that the repair makes or changes gets the placement estimate: the
 # resizer estimates the nets that it touches again from the source of the
 # last estimate, and with none it saw them without wire (in eco_third it
 # strung delay cells 198 um from their loads, judged as pin loads alone).
-estimate_parasitics -placement
 read_parasitics
 set ::clock_tree_built 1
 read_mode $mode
@@ -78,6 +143,7 @@ proc cell_states {block} {
   return $states
 }
 set before [cell_states $block]
+set ::before $before
 
 # Buffer each memory input that reads a slow slew, in front of the pin
 # A memory's inputs are broadcast to several memories, and a net that
@@ -338,7 +404,6 @@ if {$mode eq "mbist"} {
   # 349.8 fF (limit 300) over 261 um to the top of its subtree
   buffer_clock_gate_outputs $block $cts_root_buffer $gate_drive_span
   # The new nets take the placement estimate, the rest their extraction again
-  estimate_parasitics -placement
   read_parasitics
   # The branches are not balanced again here: the hold buffers of the
   # routed layout sit on paths that such a balance moves. On a trial on
@@ -346,8 +411,13 @@ if {$mode eq "mbist"} {
   # to -0.524 ns, and the ECO then ended at -0.883 ns on a path whose launch
   # the balance had delayed by 0.47 ns past 1.38 ns of hold delay cells
   # (TNS -64.6 against -21.9 ns).
-
-  # Slew, capacitance and setup first, in the mode that times the logic
+}
+if {$mode in {mbist func}} {
+  # Slew, capacitance and setup first, in each mode that times the logic
+  # mbist's case analysis turns off functional paths, so func repairs setup
+  # in a session of its own. In eco_tenth only mbist did, on a view that
+  # read the nets of its own new cells as pin loads once they were re-read,
+  # and sign-off found 62 endpoints failing by up to 1.109 ns.
   # The extracted wiring of the first routed run put 0.28 pF on single
   # o21ai_1 outputs in the egress (4.1 ns slews) and read setup at
   # -2.75 ns, against -0.89 ns on the global-route estimate.
@@ -355,14 +425,13 @@ if {$mode eq "mbist"} {
   # Hold cells that only cost setup; the loads' nets take the placement
   # estimate until the routing session routes them
   if {[prune_hold_cells $block $eco_prune_setup_bar $eco_prune_hold_margin] > 0} {
-    estimate_parasitics -placement
     read_parasitics
   }
   # Every failing endpoint: with the worst alone in view, clean_seventh's
   # ECO left 81 endpoints, the worst with four sg13g2_buf_1 fanout buffers
   # of 0.64 to 0.71 ns each in series, unsized
   repair_timing -setup -repair_tns $setup_repair_tns -max_passes $setup_repair_passes \
-    -sequence $eco_setup_repair_sequence
+    -sequence $eco_setup_repair_sequence -setup_margin $eco_setup_margin
   # Rebuffer chains are pure delay on the paths they sit on (flow/common.tcl)
   remove_rebuffer_chains $block
 }
@@ -380,7 +449,7 @@ proc repair_hold_round {block live guard round} {
     eco_load_hold_max_chain eco_load_hold_passes mode
   repair_hold_at_loads $block $eco_load_hold_cells $eco_hold_margin $eco_load_hold_setup_margin \
     $eco_load_hold_max_chain $eco_load_hold_passes $live $guard ${mode}_$round \
-    {apply {{} {estimate_parasitics -placement; read_parasitics}}}
+    {apply {{} {read_parasitics}}}
   repair_timing -hold -hold_margin $eco_hold_margin
 }
 repair_hold_round $block $live $guard 1
@@ -392,7 +461,6 @@ if {$mode ne "func"} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   isolate_macro_inputs $block $weak_driver_buffer $macro_pin_slew_bar $macro_halo $row_height
   buffer_heavy_outputs $block $heavy_output_buffer
-  estimate_parasitics -placement
   read_parasitics
   repair_hold_round $block $live $guard 2
 }

@@ -272,6 +272,14 @@ set eco_clock_slew_bar 0.17
 # incrementally: no buffer removal, which stopped the repair with GRT-0703
 # (a pin with no route segment) on a trial on clean_seventh's drt
 set eco_setup_repair_sequence "sizeup,swap,buffer,clone,split"
+# Setup slack that the ECO's repair leaves on every endpoint, for the
+# routing session, which routes every net again from the guides, and for
+# the nets that the ECO makes or changes, which it reads on the placement
+# estimate. On eco_tenth's database, the ECO's view with those nets
+# estimated read -0.90 ns where sign-off read -1.109 ns on the same worst
+# path; the estimate read a median 0.93 of the extracted capacitance on
+# 50,866 nets, and up to a sixth of it on nets that routing detoured.
+set eco_setup_margin 0.15
 # Radius within which the ECO's clock-net split groups slow clock pins, and
 # leaves them on the driver: about the reach of one leaf cluster of eight
 # registers, well inside the 350 um nets that routing made slow
