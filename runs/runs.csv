@@ -76,3 +76,6 @@ grt_tenth_pins_a,trial on clean_ninth's placement (hold at the pins in every sta
 eco_tenth,0e68ecf (stages before the ECO from clean_ninth),ECO routed with the routes kept and sign-off,-1.109,-15.66,-0.160,0,0 (density not checked),5.367,1.726,50.0,99753,tenth_pass.rst
 grt_tenth_base4,d68e1c4 (clean_ninth's tree stage, global route again at four threads),global route,-0.45,-17.70,0.02,0,,5.367,,,,tenth_pass.rst
 grt_tenth_mux,trial on clean_ninth's placement (multiplexer output driven by a buffer),global route,-1.34,-57.89,0.01,0,,5.367,,,,tenth_pass.rst
+eco12,7ba0a0e without its margin (trial on clean_ninth's detailed route; not routed again),ECO sessions (corrected view),0.01,0.00,0.08,,,5.367,,,,eleventh_pass.rst
+eco13,7ba0a0e (trial on clean_ninth's detailed route; not routed again),ECO sessions (corrected view),0.14,0.00,0.08,,,5.367,,,,eleventh_pass.rst
+tree14,0bfc228 (trial on clean11's placement),global route,-2.57,-256.70,-0.225,0,,5.367,,,,eleventh_pass.rst

@@ -1,0 +1,126 @@
+Eleventh pass: the ECO's view of the nets it changes
+=====================================================
+
+The tenth pass (``runs/tenth_pass.rst``) ended with run ``eco_tenth``:
+setup -1.109 ns on 62 endpoints at sign-off, where the ECO's own sessions
+had ended at -0.02 ns. This pass finds why the ECO's view and sign-off's
+differed by a nanosecond, fixes the ECO's view, and runs the flow again from
+a fresh clone (run ``clean11``).
+
+Cause, read from eco_tenth's worst path
+---------------------------------------
+
+The worst path at sign-off runs from ``u_ingress.u_sync_request.stage2_reg``
+through ``u_ingress.cell_70`` and a chain of buffers to the eleven clones of
+``u_ingress.clock_gate_3``. The same path was timed on the ECO's output
+database (``eco_shift.odb``) the way the ECO times it (OpenRCX with the
+kit's rules, capacitance scaled by 1.12 for the slow corner, the placement
+estimate for the rest), and on the final database with sign-off's SPEF:
+
+============================== ================= =================
+Net (driver)                   ECO's view (pF)   sign-off (pF)
+============================== ================= =================
+``net20241`` (``wire20242``)   0.002             0.100
+``net27162`` (``fanout27163``) 0.011             0.081
+``net27163`` (``wire27164``)   0.010             0.238
+``net27161`` (``fanout27162``) 0.017             0.125
+Path slack                     +0.769 ns         -1.226 ns
+============================== ================= =================
+
+The four nets were made or changed by the ECO's ``mbist`` session. They have
+no routed wire until the routing session, and the ECO reads its extraction
+after each repair with ``read_spef``, which clears every net that the file
+leaves out: the placement estimate that the resizer had given them is gone,
+and from then on they read as pin loads alone, in the rest of that session
+and in the ``func`` and ``shift`` sessions, which extract again. A probe
+(``report_net`` after ``estimate_parasitics -placement`` and after
+``read_spef``) showed ``net20241`` at 0.10 pF and then 0.00 pF. So the
+sessions' setup repair and the setup guards of the hold repair at the pins
+saw these paths as met, and the hold repair saw them too fast. The same
+cause explains the two endpoints of eco_tenth that carry hold cells which
+their guards let in, and is the likely cause of the ``shift`` hold path from
+``s_axis_tvalid`` whose ECO view differed from sign-off's by more than
+0.24 ns (not checked path by path).
+
+With these nets on the placement estimate (below), the ECO's view of
+eco_tenth's final database reads -0.90 ns of setup (TNS -21.67 ns), with
+sign-off's failing endpoints at the top of its list (the ``clock_gate_3``
+clones, ``u_config.clock_gate_6``, ``u_tracker.operand_a_re[5]_reg``,
+``u_ingress.snapshot_valid_reg``), where sign-off read -1.109 ns.
+
+The placement estimate is no exact stand-in for the route. Over the 50,866
+nets above 3 fF that have both, the extraction of eco_tenth's ECO input read
+a median 0.93 of the estimate (90th percentile 1.11 to 1.48 by size), and
+up to six times it on nets that routing detoured round the memories
+(``u_covariance.u_lane1.sum_re[17]``: 0.443 against 0.079 pF). The ECO
+therefore leaves a setup margin.
+
+Changes
+-------
+
+=================================== ==============================================================
+Change                              Cause and effect
+=================================== ==============================================================
+Stale nets on the placement         Each read of the parasitics in the ECO writes the placement
+estimate (7ba0a0e)                  estimate of every net (``estimate_parasitics -spef_file``) and
+                                    merges it with the extraction (``flow/merge_spef.py``): nets
+                                    without wire, nets in the earlier sessions' lists, nets of
+                                    every cell that the session added, resized or moved, and nets
+                                    that took a removed hold cell's loads take the estimate;
+                                    coupling to them becomes capacitance to ground. The merge fails
+                                    on a line it cannot place and on a stale net that neither file
+                                    holds; each was seen to fail once on a bad input.
+Setup repaired in ``func`` too      mbist's case analysis turns off functional paths; ``func``
+(7ba0a0e)                           now repairs slew, capacitance and setup before its hold repair.
+Setup margin 0.15 ns in the ECO     For the routing session, which routes every net again, and the
+(7ba0a0e)                           estimated nets (above).
+Port registers balanced (0bfc228,   Two of the 45 registers that enable the unit gates, which the
+not in clean11)                     balance keeps early, are port registers; eco_tenth's
+                                    ``u_egress.skid_valid_reg`` sat 0.806 ns before clk's mean.
+                                    They are now balanced with the rest.
+=================================== ==============================================================
+
+Trials
+------
+
+The ECO sessions ran on a copy of clean_ninth's detailed route (the input
+of eco_tenth) and were read on the corrected view, without routing again:
+
+================================ ================= ================= =================
+After the ECO sessions           eco_tenth's ECO   fix, setup in     and a margin of
+(corrected view, slow corner)    (clean_ninth)     ``func`` (eco12)  0.15 ns (eco13)
+================================ ================= ================= =================
+mbist repair, start              -0.798 ns, 259    -1.657 ns, 324    -1.657 ns, 510
+                                 endpoints (old    endpoints         endpoints within
+                                 view)                               the margin
+mbist session, end               -0.59 ns (old     -0.20 ns,         -0.20 ns,
+                                 view)             TNS -2.51         TNS -2.40
+``func`` and ``mbist`` at the    -0.90 ns          +0.01 ns          +0.14 ns (func)
+end of the ECO                   (TNS -21.67)
+Hold at the end                  (sign-off -0.160) +0.08 ns          +0.08 ns
+Cells added, resized or moved    --                1,258             1,394
+================================ ================= ================= =================
+
+The port-register change was tried on clean11's placement (``tree14``,
+tree stage and global route at four threads, placement and global-route
+estimates, slow corner):
+
+================================ ====================== ======================
+                                 clean11 (7ad5e3e)      port registers
+                                                        balanced (tree14)
+================================ ====================== ======================
+clk port registers, end of tree  0.511 ns off the mean  0.252 ns, none over
+stage (326)                      (skid_valid_reg),      0.5 ns
+                                 2 over 0.5 ns
+desp_clk port registers (792)    0.625 ns, 8 over       the same
+Tree stage setup, TNS            -0.10 ns, -0.26 ns     -0.10 ns, -0.26 ns
+Global route, setup repair,      -0.562 ns (-18.4)      -0.598 ns (-21.3)
+before hold (TNS)
+Global route after its hold      -1.34 ns (-57.89),     -2.57 ns (-256.70),
+repair (TNS), hold               hold met               hold -0.225 ns
+================================ ====================== ======================
+
+The global-route figure after its hold repair is chaotic, since that
+repair puts its cells at the driver; the ECO takes them off failing paths
+and repairs hold at the pins. The change is committed for the next run and
+has not been through a routed run.
