@@ -124,3 +124,71 @@ The global-route figure after its hold repair is chaotic, since that
 repair puts its cells at the driver; the ECO takes them off failing paths
 and repairs hold at the pins. The change is committed for the next run and
 has not been through a routed run.
+
+Run clean11
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 7ad5e3e with
+an empty build folder ran synthesis to detailed routing (synth 57 s,
+place 509 s, cts 109 + 283 + 67 s, grt and grt_shift, drt 4,489 s). When
+its ECO began, the make was stopped, the clone moved to 7ba0a0e (which
+changes only the ECO's files and its stamp; the stamps of every earlier
+stage stayed the same, and make ran none of them again), and ``make
+signoff SIGNOFF_FLAGS=--record`` ran again from the ECO (eco_mbist 1,245 s,
+eco_func 329 s, eco_shift 348 s, eco_route 4,822 s, final, GDS, sign-off).
+So the database is 7ba0a0e's flow on 7ad5e3e's detailed route, which is
+7ba0a0e's too; it is not one run from an empty folder at 7ba0a0e.
+
+The ECO's sessions, on the corrected view:
+
+================================ ==========================================
+Session                          Setup and hold (slow and fast corners)
+================================ ==========================================
+mbist, before                    -1.58 ns (TNS -110.93), hold -0.42 ns
+mbist, setup repair              -1.682 ns on 516 endpoints (margin 0.15)
+                                 to -0.024 ns, 10 left within the margin
+                                 (``u_tracker.u_basis1.read_data[3]_reg``)
+mbist, after                     -0.09 ns (TNS -1.15), hold +0.08 ns;
+                                 1,405 cells added, resized or moved
+func, after                      +0.02 ns, hold +0.08 ns; 49 cells
+shift, after                     hold +0.08 ns; 16 cells
+================================ ==========================================
+
+Sign-off's timing of the routed database (the ECO's routing session routes
+every net again from the guides):
+
+==================================== =================== ===================
+Item                                 eco_tenth           clean11
+==================================== =================== ===================
+Setup, slow, func and mbist          -1.109 ns, 62 of    -0.183 ns, 20 of
+                                     25,382, 15.66 ns    25,383, 1.557 ns
+Hold, fast, func and mbist           -0.049 ns           +0.010 ns
+Hold, slow, shift                    -0.160 ns           +0.164 ns
+Hold, fast, shift                    --                  +0.019 ns
+Outputs over their capacitance limit 2                   3
+==================================== =================== ===================
+
+The 20 failing endpoints start at the ``u_tracker.u_basis1`` memory (13,
+its read data into ``read_data[*]_reg``), at four of those registers
+(into ``operand_a_re``), at ``u_covariance.u_lane0.column[1]_reg`` (2) and
+at ``u_resolver.u_divider.state[0]_reg`` (1). The worst,
+``u_basis1.u_macro/A_DOUT[40]`` to ``read_data[40]_reg``, read +0.05 ns
+in the ECO's corrected view and -0.183 ns at sign-off. Its launch is the
+memory's clock, at 3.886 ns, against 2.84 ns at the capturing register: the
+clock runs from ``wire22593`` (``sg13g2_buf_8``, 400.5 fF) at (384, 464) up
+to ``clkbuf_leaf_0_clk`` at (305, 790), which drives 352.4 fF (0.66 ns)
+back down to ``clock_slew_47_clknet_leaf_0_clk`` at (313, 464), then the
+unit gate clone ``u_tracker.u_cg.u_icg_clone_7`` at (308, 540), whose
+subtree starts at (316, 805) again. The leaf net joins the ingress unit
+gate's clone and the ingress clock multiplexer (both at y = 793) with the
+ECO's clock-net split buffer 326 um south of them, which feeds the tracker
+gate at y = 540. The routing session routes the clock nets again as
+well, so the clock arrivals that the ECO read on the detailed route move.
+
+The three outputs over their capacitance limit are on nets that the ECO's
+``mbist`` session made or changed, read on the placement estimate in the
+later sessions: ``fanout27086/X`` (net27085) estimated 0.179 pF and routed
+0.304 pF (317.7 fF with the pins), ``fanout27125/X`` 315.2 fF, and
+``u_resolver.steering_data_hold[25]_reg/Q`` (the steering memory's write
+data) 639.3 fF against 600 fF. The ECO's design repair keeps a 30% margin,
+which these routes exceeded by up to 1.7 times.
