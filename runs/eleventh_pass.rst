@@ -192,3 +192,47 @@ later sessions: ``fanout27086/X`` (net27085) estimated 0.179 pF and routed
 ``u_resolver.steering_data_hold[25]_reg/Q`` (the steering memory's write
 data) 639.3 fF against 600 fF. The ECO's design repair keeps a 30% margin,
 which these routes exceeded by up to 1.7 times.
+
+Sign-off's verdict on clean11:
+
+``SIGNOFF OPEN modbury_sst (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record``
+
+- slack: setup as above; every hold item passes.
+- electrical: the three outputs above; slew and fanout met.
+- clocks: ``u_egress.skid_valid_reg`` 0.808 ns before clk's mean at the
+  slow corner (2 of 341 port registers over 0.5 ns; 0.531 ns at typical),
+  one of the unit gates' enablers that the balance keeps early (0bfc228,
+  above). ``shift`` passes at 1.089 ns of 1.2 (eco_tenth 1.353 ns: the
+  multiplexer's drive buffer of a404d26), desp_clk passes (0.322 ns), and
+  clock-pin slew at typical reads 121.39 ps of 150.
+- rtl: in the whole run, 485 of 11,526 registers and 650 of 3,224 memory
+  inputs differ on the optimised reading, after 5,130 s, as in every whole
+  make run before (its ``tool:`` row). Alone on the same build: see below.
+- Passed: design, size, structure, placement, crossings, antenna, bench,
+  grid, coverage, parasitics, corners, lvs, power, exceptions,
+  constrained, sdc, macros, routing, drc (3 of 3, density not checked),
+  gatesim, equiv, ir (0.593% on VDD and 0.602% on VSS of 1.6%), mutants.
+
+The project's own checks on the same database (``make check-*`` in the
+clone):
+
+========================== =============================================== ======
+Check                      Figure                                          Result
+========================== =============================================== ======
+``check-clock-tree``       clk 4.405 ns at ``u_ingress.assembly[79]_reg``,  FAIL
+                           3.917 ns at ``u_basis1``'s memory; desp_clk
+                           1.968 ns (3.0 ns)
+``check-power-ratios``     tracking 80.3% (70.372 of 87.640 mW), idle       FAIL
+                           11.4% (9.956 mW), windows of three blocks
+``check-utilization``      49.9% of the core (cells 1,718,625 um2, 98,958   PASS
+                           instances; macros 957,744 um2)
+``check-clock-gates``      97.0% of flip-flops gated                        PASS
+``check-current-density``  worst at 77.1% of its limit                      PASS
+``check-scan``             8 chains (6 x 1,425, 2 x 1,424) shift            PASS
+``check-reset``            no control output unknown after reset            PASS
+``check-bist``             every memory passes, a stuck bit sets its own    PASS
+                           fail bit; the 1,781 BIST paths read -0.183 ns
+                           at the slow corner in mbist (13 below zero, the
+                           ``u_basis1`` read paths), so the BIST does not
+                           run at speed at that corner
+========================== =============================================== ======

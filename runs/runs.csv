@@ -79,3 +79,4 @@ grt_tenth_mux,trial on clean_ninth's placement (multiplexer output driven by a b
 eco12,7ba0a0e without its margin (trial on clean_ninth's detailed route; not routed again),ECO sessions (corrected view),0.01,0.00,0.08,,,5.367,,,,eleventh_pass.rst
 eco13,7ba0a0e (trial on clean_ninth's detailed route; not routed again),ECO sessions (corrected view),0.14,0.00,0.08,,,5.367,,,,eleventh_pass.rst
 tree14,0bfc228 (trial on clean11's placement),global route,-2.57,-256.70,-0.225,0,,5.367,,,,eleventh_pass.rst
+clean11,7ba0a0e (stages to detailed route from 7ad5e3e in the same clone with unchanged stamps),ECO routed with every net routed again and sign-off,-0.183,-1.557,0.010,0,0 (density not checked),5.367,1.719,49.9,98958,eleventh_pass.rst

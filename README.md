@@ -41,10 +41,12 @@ project's own checks fail and have rows too: the clock insertion delay
 acquisition against 80%).
 
 Figures below are from `clean_seventh` unless a row names another run. The
-commits after 48dc740 change the flow as well (the eighth, ninth and tenth
-passes, whose runs are described below the table, the latest `eco_tenth`);
-the table and the release are 48dc740's, since no later run has a better
-setup figure.
+commits after 48dc740 change the flow as well (the eighth to eleventh
+passes, whose runs are described below the table, the latest `clean11`).
+The table and the release are still 48dc740's: `clean11` (7ba0a0e) has
+the better figures (setup -0.183 ns on 20 endpoints, hold met, shift port
+skew met; see below and `signoff/pending`), but it is not one run from an
+empty build folder at a single commit, which the release asks for.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -164,6 +166,38 @@ up to global route only: the ingress registers' clock in `shift` 0.27 ns
 earlier); 7a03b38 and a404d26 have not been through a routed run yet. Its
 routed picture is `runs/routed_tenth.png`.
 
+The eleventh pass (`runs/eleventh_pass.rst`) found why the ECO's view and
+sign-off's differed by a nanosecond: the ECO re-read its extraction after
+each repair with `read_spef`, which clears every net that the file leaves
+out, so every net that an ECO session made or changed read as pin loads
+alone from then on (eco_tenth's worst path: +0.769 ns in the ECO's view,
+-1.226 ns on sign-off's parasitics). Since 7ba0a0e those nets take the
+placement estimate (`flow/merge_spef.py`), `func` repairs setup in its own
+session too, and the ECO leaves a 0.15 ns setup margin. Run `clean11` is
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty build
+folder: synthesis to detailed routing ran at 7ad5e3e, then the clone moved
+to 7ba0a0e, which changes only the ECO's files, and make ran the ECO,
+the final database and the sign-off again (the earlier stages' stamps were
+unchanged, so make ran none of them again; not one run from an empty folder
+at 7ba0a0e). It ended
+`SIGNOFF OPEN modbury_sst (not signed off): 24 passed; open: rtl, slack,
+clocks, electrical`. Setup is -0.183 ns on 20 of 25,383 endpoints (1.557 ns
+in all), the best routed figure so far; hold is met in every mode and
+corner (worst +0.010 ns); the worst paths start at the `u_basis1` memory,
+whose clock arrives 1.05 ns after its capturing registers through a leaf
+net that runs 326 um north and back. Three outputs exceed the capacitance
+limit, all on nets that the ECO read on the placement estimate (routed up
+to 1.7 times the estimate). The clocks' misses are two clk port registers
+(worst `u_egress.skid_valid_reg`, 0.808 ns early); the `shift` port skew
+now passes (1.089 ns of 1.2). The rtl proof failed in the whole run as
+before (its `tool:` row). Own checks on the same database: insertion
+4.405 ns (open), tracking 80.3% (open), idle 11.4%, utilization 49.9%,
+gating 97.0%, current density at 77.1% of its limit, scan, reset and BIST
+pass in simulation (the BIST paths share the memory read paths that miss
+setup by 0.183 ns at the slow corner). 0bfc228 balances the port registers
+among the unit gates' enablers (tried to global route only). Its routed
+picture is `runs/routed_eleventh.png`.
+
 The block is flat, so the sign-off's flat timing across a hierarchy does not
 apply to it.
 
@@ -175,7 +209,7 @@ is **not signed off**. `make signoff` from a clean clone at that commit gave
 on the same build gave
 `SIGNOFF FAIL modbury_sst (not signed off): 24 passed; failed: antenna, slack, clocks, electrical, record`.
 The release bars fail every open item. (At later commits, `signoff/pending`
-carries the figures of the latest run, `eco_tenth`.) Antenna failed on its stale pending
+carries the figures of the latest run, `clean11`.) Antenna failed on its stale pending
 row and record on `runs/signoff.csv`, which held `eco_sixth`'s figures
 until the make run's `--record` wrote this run's. The pending rows at the
 release:
