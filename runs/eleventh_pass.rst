@@ -236,3 +236,25 @@ Check                      Figure                                          Resul
                            ``u_basis1`` read paths), so the BIST does not
                            run at speed at that corner
 ========================== =============================================== ======
+
+The rtl check alone on clean11's build (``signoff run
+signoff/modbury_sst.toml --only rtl --out``, nothing else running):
+``PASS rtl 7 of 7 items passed, 532 s`` (176 of 38,254 compare points rest
+on 20,000 random cycles, as the tool notes). The whole run's failure stays a
+``tool:`` row with this run standing in.
+
+What is left
+------------
+
+- slack (-0.183 ns): the ``u_basis1`` memory's clock, through a leaf net
+  that joins gates 250 to 330 um apart, and the routing session's new
+  routes of the clock nets. The tree's leaf clusters and the unit gates'
+  subtree roots are the next change, judged at global route.
+- electrical: nets that the ECO makes read on the placement estimate, which
+  routing exceeded by up to 1.7 times on three nets; a larger margin on
+  estimated nets, or the global routes as their estimate, is the next step.
+- clocks: ``skid_valid_reg``, balanced since 0bfc228 (not yet routed).
+- clock insertion (4.405 ns against 3.0 ns) and tracking power (80.3%)
+  stay open with their rows.
+- The next run is one ``make signoff`` from an empty build folder at a
+  single commit, from which the release can move off ``clean_seventh``.
