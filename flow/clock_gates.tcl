@@ -370,63 +370,6 @@ proc clock_cell_input {inst} {
   return ""
 }
 
-# Return the names of the registers with a path from or to a data port
-# (s_axis_, m_axis_, soft_), as a dictionary: the walk goes forward from
-# each data input and back from each data output through the logic, and
-# stops at registers, clock gates and memories.
-proc port_register_names {} {
-  set block [ord::get_db_block]
-  set names [dict create]
-  set seen [dict create]
-  set forward {}
-  set backward {}
-  foreach bterm [$block getBTerms] {
-    if {![regexp {^(s_axis_|m_axis_|soft_)} [$bterm getName]]} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    if {[$bterm getIoType] eq "INPUT"} { lappend forward $net } else { lappend backward $net }
-  }
-  if {![llength $forward] || ![llength $backward]} { error "no data ports found" }
-  while {[llength $forward]} {
-    set forward [lassign $forward net]
-    if {[dict exists $seen f[$net getId]]} continue
-    dict set seen f[$net getId] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [string match sg13g2_*lgcp* [$master getName]]} continue
-      if {[$inst findITerm CLK] ne "NULL"} {
-        dict set names [$inst getName] 1
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend forward [$output getNet] }
-      }
-    }
-  }
-  while {[llength $backward]} {
-    set backward [lassign $backward net]
-    if {[dict exists $seen b[$net getId]]} continue
-    dict set seen b[$net getId] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [string match sg13g2_*lgcp* [$master getName]]} continue
-      if {[$inst findITerm CLK] ne "NULL"} {
-        dict set names [$inst getName] 1
-        continue
-      }
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend backward [$input getNet] }
-      }
-    }
-  }
-  puts "Port registers: [dict size $names]"
-  return $names
-}
-
 # Return the clock pins of the registers that drive the unit gates' enables
 # The walk goes back from each GATE pin through the logic to registers.
 proc unit_gate_enablers {block early_gates} {
@@ -580,25 +523,16 @@ proc balance_clock_tree {block root_net buffer_master step tolerance quantile ma
   # stand beside the root, so their enable paths start behind the tree's
   # full depth and end at its top (-0.53 ns at cts once balanced).
   # With no pattern given, they are balanced like the rest.
-  # Port registers among them are balanced with the rest: sign-off holds
-  # each port register within 0.5 ns of its clock's mean, and in eco_tenth
-  # u_egress.skid_valid_reg, kept early, sat 0.806 ns before clk's mean.
   set kept 0
-  set ported 0
   if {$early_gates ne ""} {
-    set port_registers [port_register_names]
     foreach iterm [unit_gate_enablers $block $early_gates] {
-      if {[dict exists $port_registers [[$iterm getInst] getName]]} {
-        incr ported
-        continue
-      }
       if {[dict exists $arrival $iterm]} {
         dict set arrival $iterm 1e9
         incr kept
       }
     }
   }
-  puts "Clock balance: $kept registers enabling the unit gates are kept early, $ported port registers among them balanced"
+  puts "Clock balance: $kept registers enabling the unit gates are kept early"
   # the latest register arrival below each net: a branch can take as much
   # delay as its latest register lacks
   set ::balance_need [dict create]
