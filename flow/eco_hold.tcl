@@ -60,6 +60,18 @@ write_spef $flow_dir/${stage_out}_fast.spef
 # placement estimate: those without wire, those named in the earlier
 # sessions' net lists, those of every cell that this session added, resized
 # or moved, and those that took the loads of a removed hold cell.
+# The earlier sessions' nets that this session has not touched take the
+# estimate of their global routes instead, which each earlier session
+# brought up to date at its end (global_route -end_incremental), and from
+# which the routing session routes them. In clean11 three outputs on nets
+# that the mbist session made were routed to up to 1.7 times their
+# placement estimate and over their capacitance limit at sign-off
+# (fanout27086/X: 0.179 pF estimated, 0.304 pF routed). On clean11's
+# ECO output, over the 2,140 nets of the sessions' lists above 3 fF, the
+# routed capacitance read a median 0.88 of the placement estimate (99th
+# percentile 2.67, largest 5.75, on nets that routing took round the
+# memories) and a median 0.94 of the global-route estimate (99th
+# percentile 1.35, largest 1.52).
 set earlier_lists [dict get {mbist {} func {eco_mbist} shift {eco_mbist eco_func}} $mode]
 set ::stale_earlier [dict create]
 foreach list $earlier_lists {
@@ -71,6 +83,7 @@ foreach list $earlier_lists {
 }
 proc stale_nets {block} {
   set stale [dict create]
+  set touched [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
@@ -89,6 +102,7 @@ proc stale_nets {block} {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
         dict set stale [$net getName] 1
+        dict set touched [$net getName] 1
       }
     }
   }
@@ -97,7 +111,15 @@ proc stale_nets {block} {
       set net [$block findNet $name]
       if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
         dict set stale $name 1
+        dict set touched $name 1
       }
+    }
+  }
+  # The earlier sessions' nets that this one left alone: global routes
+  set ::stale_routed {}
+  foreach name [dict keys $stale] {
+    if {[dict exists $::stale_earlier $name] && ![dict exists $touched $name]} {
+      lappend ::stale_routed $name
     }
   }
   return [dict keys $stale]
@@ -112,14 +134,30 @@ proc read_parasitics {} {
   set file [open $flow_dir/${stage_out}_stale.txt w]
   puts $file [join $stale \n]
   close $file
+  set routed_args {}
+  if {[llength $::stale_routed]} {
+    if {![grt::have_routes]} {
+      error "[llength $::stale_routed] nets of the earlier sessions need their global routes, and the global router has none"
+    }
+    set file [open $flow_dir/${stage_out}_routed.txt w]
+    puts $file [join $::stale_routed \n]
+    close $file
+    # Once a session: the routes of the nets that it has not touched stay
+    # as they are until its incremental global routing ends
+    if {![info exists ::routes_estimated]} {
+      estimate_parasitics -global_routing -spef_file $flow_dir/${stage_out}_routes.spef
+      set ::routes_estimated 1
+    }
+    set routed_args [list $flow_dir/${stage_out}_routes_CORNER.spef $flow_dir/${stage_out}_routed.txt]
+  }
   estimate_parasitics -placement -spef_file $flow_dir/${stage_out}_estimate.spef
   foreach corner {slow fast} {
     exec python3 flow/merge_spef.py $flow_dir/${stage_out}_$corner.spef \
       $flow_dir/${stage_out}_estimate_$corner.spef $flow_dir/${stage_out}_stale.txt \
-      $flow_dir/${stage_out}_merged_$corner.spef >@ stdout
+      $flow_dir/${stage_out}_merged_$corner.spef {*}[string map [list CORNER $corner] $routed_args] >@ stdout
     read_spef -corner $corner $flow_dir/${stage_out}_merged_$corner.spef
   }
-  puts "Parasitics: [llength $stale] nets on the placement estimate"
+  puts "Parasitics: [llength $stale] nets estimated, [llength $::stale_routed] of them on their global routes where those reach every pin"
 }
 # A net that the repair makes or changes gets the placement estimate: the
 # resizer estimates the nets that it touches again from the source of the
