@@ -726,3 +726,53 @@ proc trim_clock_tree {block root_net step tolerance quantile skip_cell early_gat
   puts "Clock trim: $removed delay buffers off $branches branches"
   return $removed
 }
+
+# The place of every clock gate, by name
+proc clock_gate_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      dict set places [$inst getName] [$inst getLocation]
+    }
+  }
+  return $places
+}
+
+# Put back the clock gates that the tree builder moved far
+# The tree builder moves each clock gate towards the centre of its output
+# net's bounding box. In clean11 u_tracker.u_cg.u_icg_clone_7 went from
+# (278, 790), the centre of its sinks and beside the leaf buffer that fed
+# it, to (308, 540) by the end of the tree stage, towards three registers
+# at y = 510: the leaf net ran 250 um south to the gate and the gate's
+# output 265 um north again to its memories' subtree, and the u_basis1
+# memory's clock arrived 1.05 ns after its read data's capturing registers
+# (-0.183 ns at sign-off). A gate moved more than the limit (um) goes back
+# to the centre of its sinks; its output reaches the subtrees through
+# buffer_clock_gate_outputs. Where the builder had already fed the gate
+# from near its new place, the feeding net grows instead (trial tree16:
+# u_covariance.u_lane1.u_cg.u_icg_clone_3, put back 571 um). Gates that
+# stood in the row beside the root (row_y, in database units), which the
+# builder is meant to move to their subtrees (flow/cts.tcl), stay where it
+# put them.
+proc restore_clock_gate_places {block places limit row_y} {
+  set dbu [$block getDbUnitsPerMicron]
+  set restored 0
+  set moved 0
+  dict for {name place} $places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign $place x0 y0
+    if {$y0 == $row_y} continue
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$distance == 0} continue
+    incr moved
+    if {$distance <= $limit} continue
+    puts [format "Clock gate %s moved %.0f um by the tree builder, put back at (%.1f, %.1f)" \
+      $name $distance [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+    $inst setLocation $x0 $y0
+    incr restored
+  }
+  puts "Clock gates moved by the tree builder: $moved, put back: $restored"
+  return $restored
+}

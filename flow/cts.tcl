@@ -75,10 +75,12 @@ detailed_placement
 # Build the tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters
 # take at most 8 sinks.
+set gate_places [clock_gate_places $block]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance
+restore_clock_gate_places $block $gate_places $clock_gate_move_limit $row_y
 
 # Drive the long gate outputs through a buffer beside each gate
 # The tree builder moves each clock gate to the head of its subtree, the
