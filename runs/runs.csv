@@ -80,3 +80,12 @@ eco12,7ba0a0e without its margin (trial on clean_ninth's detailed route; not rou
 eco13,7ba0a0e (trial on clean_ninth's detailed route; not routed again),ECO sessions (corrected view),0.14,0.00,0.08,,,5.367,,,,eleventh_pass.rst
 tree14,0bfc228 (trial on clean11's placement),global route,-2.57,-256.70,-0.225,0,,5.367,,,,eleventh_pass.rst
 clean11,7ba0a0e (stages to detailed route from 7ad5e3e in the same clone with unchanged stamps),ECO routed with every net routed again and sign-off,-0.183,-1.557,0.010,0,0 (density not checked),5.367,1.719,49.9,98958,eleventh_pass.rst
+eco16,9665388 before its once-a-session estimate (trial on clean11's mbist output; func and shift sessions; not routed again),ECO sessions (func view),-0.14,-0.64,0.08,,,5.367,,,,twelfth_pass.rst
+tree15,8644e91 (trial on clean11's placement),global route (func probe),-1.19,-49.35,-0.29,0,,5.367,,,,twelfth_pass.rst
+tree16,8644e91 and gate clusters of 150 um (trial on clean11's placement),global route (func probe),-0.59,-15.06,-0.12,0,,5.367,,,,twelfth_pass.rst
+tree17,8644e91 and gate clusters of 300 um (trial on clean11's placement),global route (func probe),-0.97,-48.37,-0.35,0,,5.367,,,,twelfth_pass.rst
+tree18,gates held during the builder with regions in registers and clusters of 150 um (trial on clean11's placement),global route (func probe),-1.23,-24.25,-0.25,0,,5.367,,,,twelfth_pass.rst
+tree19,gates held during the builder with regions in registers (trial on clean11's placement),global route (func probe),-1.01,-16.58,-0.14,0,,5.367,,,,twelfth_pass.rst
+tree20,gates held during the builder (trial on clean11's placement),global route (func probe),-0.68,-27.87,-0.26,0,,5.367,,,,twelfth_pass.rst
+clean12,3724ad0 (one make from an empty build folder; final DEF netlist and GDS identical to clean11's),ECO routed with every net routed again and sign-off,-0.183,-1.557,0.010,0,0 (density not checked),5.367,1.719,49.9,98958,twelfth_pass.rst
+clean13,8644e91 (make grt from an empty build folder; detailed route not yet run),global route (mbist after its hold repair),-1.19,-46.95,-0.11,0,,5.367,,,,twelfth_pass.rst
