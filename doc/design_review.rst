@@ -60,7 +60,7 @@ Findings
      - Tracking differs from acquisition only in the resolver, which then saves about 74% of its power. The 80% target needs the resolver at 27% of the acquisition power, and first estimates put it near 20%, so tracking lands at 85 to 88%.
      - serious
      - Left open as the largest risk. The power that does not change with mode is cut, and the ratio is estimated on the synthesized netlist. The target is not relaxed.
-     - ``make check-power-ratios`` on run ``eco_sixth`` (routed netlist, extracted parasitics, windows of three whole blocks): tracking 79.8% and idle 10.8% of acquisition, which pass, on run ``clean_seventh`` tracking 80.1% (open, ``runs/seventh_pass.rst``) and idle 10.9%, on run ``clean_ninth`` tracking 80.3% (open, ``runs/ninth_pass.rst``) and idle 11.3%, on run ``eco_tenth`` tracking 80.4% (open, ``runs/tenth_pass.rst``) and idle 11.3%, and on run ``clean11`` tracking 80.3% (open, ``runs/eleventh_pass.rst``) and idle 11.4%; zero-delay activity leaves glitch power out (``runs/sixth_pass.rst``; estimates on synthesized netlists in ``runs/power_estimate.rst``)
+     - ``make check-power-ratios`` on run ``eco_sixth`` (routed netlist, extracted parasitics, windows of three whole blocks): tracking 79.8% and idle 10.8% of acquisition, which pass, on run ``clean_seventh`` tracking 80.1% (open, ``runs/seventh_pass.rst``) and idle 10.9%, on run ``clean_ninth`` tracking 80.3% (open, ``runs/ninth_pass.rst``) and idle 11.3%, on run ``eco_tenth`` tracking 80.4% (open, ``runs/tenth_pass.rst``) and idle 11.3%, on run ``clean11`` tracking 80.3% (open, ``runs/eleventh_pass.rst``) and idle 11.4%, and on run ``clean12`` the same (``runs/twelfth_pass.rst``); zero-delay activity leaves glitch power out (``runs/sixth_pass.rst``; estimates on synthesized netlists in ``runs/power_estimate.rst``)
    * - R9
      - The planned macro row was wider than the core, and the cell area left out the scan flip-flops and the 15 to 20% that the tree and repairs add, so final utilization would be about 57%.
      - serious

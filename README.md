@@ -10,9 +10,10 @@ powers and split, and the direct-path weights leaves once per block of 64
 snapshots on a 64-bit AXI4-Stream. A 129-bit soft-decision bus crosses the
 block in exactly two cycles.
 
-![Routed layout of run clean_seventh](runs/routed_seventh.png)
+![Routed layout of run clean12](runs/routed_eleventh.png)
 
-The picture is the final database of run `clean_seventh`, drawn by
+The picture is the final database of run `clean11`, which run `clean12`
+repeats bit for bit (the same final DEF and GDS), drawn by
 `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`: standard cells
 by unit as their share of the area, the twelve memories named (lane,
 basis, steering and power memories in the west and east columns), the two
@@ -22,77 +23,89 @@ on the centreline.
 ## State
 
 The design is routed to GDS and the whole `signoff run` has run on it; it is
-**not signed off**. Run `clean_seventh` is one `make signoff
+**not signed off**. Run `clean12` is one `make signoff
 SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder, with
-the flow of 48dc740 (`runs/seventh_pass.rst`). Its sign-off ended:
+the flow of 3724ad0 (`runs/twelfth_pass.rst`). Its sign-off ended:
 
-`SIGNOFF FAIL modbury_sst (not signed off): 23 passed; failed: rtl, antenna; open: slack, clocks, electrical`.
+`SIGNOFF OPEN modbury_sst (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record`.
 
-Antenna failed only on its pending row, since no net breaks the rule any
-more, and the row is gone. The rtl proof failed in that run (486 registers
-unmatched while a second sign-off run shared the machine), and passed 7 of
-7 items on the same build in the release run and alone; the miss is listed
-in the run record. The open items each have a row in `signoff/pending`:
-setup misses by 0.473 ns on 81 endpoints, one output is over its
-capacitance limit, two port registers sit just over 0.5 ns from their
-clock's mean and one clock pin reads 152.56 ps at typical. Two of the
+It repeats run `clean11` bit for bit (the same final DEF, netlist and GDS),
+so clean11's figures now stand on one run at a single commit. The open
+items each have a row in `signoff/pending`: setup misses by 0.183 ns on 20
+endpoints, 13 of them the `u_basis1` memory's read data, whose clock
+arrives 1.05 ns after its capturing registers'; three outputs exceed their
+capacitance limit on nets that the ECO read on the placement estimate; two
+`clk` port registers sit more than 0.5 ns from their clock's mean, the
+worst (`u_egress.skid_valid_reg`) 0.808 ns before it. The rtl proof failed in the whole run as in every make run
+before, and passes alone on the same build (its `tool:` row). Two of the
 project's own checks fail and have rows too: the clock insertion delay
-(4.770 ns against the specification's 3.0 ns) and tracking power (80.1% of
+(4.405 ns against the specification's 3.0 ns) and tracking power (80.3% of
 acquisition against 80%).
 
-Figures below are from `clean_seventh` unless a row names another run. The
-commits after 48dc740 change the flow as well (the eighth to eleventh
-passes, whose runs are described below the table, the latest `clean11`).
-The table and the release are still 48dc740's: `clean11` (7ba0a0e) has
-the better figures (setup -0.183 ns on 20 endpoints, hold met, shift port
-skew met; see below and `signoff/pending`), but it is not one run from an
-empty build folder at a single commit, which the release asks for.
+Figures below are from `clean12` unless a row names another run. The
+commits after 3724ad0 change the flow and have not been through a routed
+run: 9665388 reads the nets of the ECO's earlier sessions on their global
+routes (the capacitance misses), and 8644e91 puts back the clock gates that
+the tree builder moves more than 100 um (the `u_basis1` clock). On trials
+to global route the tree change kept every memory read path met, and on a
+trial of the ECO's later sessions the estimate change removed the
+over-limit output that the global-route estimate shows
+(`runs/twelfth_pass.rst`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at most 72 cycles a snapshot | 72 (`FIGURE cycles_per_snapshot 72`) | bench `acquisition`, `clean_seventh` |
-| Idle standard-cell power | at most 15% of acquisition | 10.9% (9.783 of 89.575 mW, windows of three blocks) | `make check-power-ratios`, `clean_seventh` |
-| Tracking standard-cell power | at most 80% of acquisition | 80.1% (71.776 of 89.575 mW, routed netlist, extracted parasitics, zero-delay activity, typical corner, estimate) (**open**) | `make check-power-ratios`, `clean_seventh` |
-| Testbench | every run passes | 15 of 15 items pass | `signoff run`, `clean_seventh` |
-| Mutants | 26 of 30, 14 of 20 in control | passes (2 of 2 items) | `signoff run`, `clean_seventh` |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run`, `clean_seventh` |
-| Scan | 8 chains within one flop | 6 x 1,425 and 2 x 1,424; every chain shifts on the final netlist | `make check-scan`, `clean_seventh` |
+| Throughput | at most 72 cycles a snapshot | 72 (`FIGURE cycles_per_snapshot 72`) | bench `acquisition`, `clean12` |
+| Idle standard-cell power | at most 15% of acquisition | 11.4% (9.956 of 87.640 mW, windows of three blocks) | `make check-power-ratios`, `clean12` |
+| Tracking standard-cell power | at most 80% of acquisition | 80.3% (70.372 of 87.640 mW, routed netlist, extracted parasitics, zero-delay activity, typical corner, estimate) (**open**) | `make check-power-ratios`, `clean12` |
+| Testbench | every run passes | 15 of 15 items pass | `signoff run`, `clean12` |
+| Mutants | 26 of 30, 14 of 20 in control | passes (2 of 2 items) | `signoff run`, `clean12` |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run`, `clean12` |
+| Scan | 8 chains within one flop | 6 x 1,425 and 2 x 1,424; every chain shifts on the final netlist | `make check-scan`, `clean12` |
 | Placed setup, slow corner, `func` and `mbist` | within 5% of the period (WNS no worse than -0.36 ns) | -0.056 ns on 1 endpoint; the same in the clean-clone CI of 1d23f6a | `make place`, `place_sixth`, `place_ci10` |
-| Setup, slow corner, extracted | no negative slack | -0.473 ns, 81 of 25,373 endpoints, 8.57 ns in all (**open**; -0.729 ns on `eco_sixth`) | `signoff run`, `clean_seventh` |
-| Hold, every mode and corner | no negative slack | met, worst +0.005 ns | `signoff run`, `clean_seventh` |
-| Slew, capacitance, fanout | Liberty and SDC limits | 1 output over capacitance (348.3 fF against 300 fF) (**open**); slew and fanout met | `signoff run`, `clean_seventh` |
-| Clock-pin slew at typical | at most 150 ps | 152.56 ps on 1 of 11,398 pins (**open**) | `signoff run`, `clean_seventh` |
-| Skew at port registers | within 500 ps of the mean (sign-off's bar, which the specification takes) | `clk` 1 of 341 at 0.559 ns, `desp_clk` 8 of 792, worst 0.535 ns (**open**) | `signoff run`, `clean_seventh` |
-| Clock insertion, slow corner, extracted | at most 3.0 ns, macros included | 4.770 ns at a register, 3.939 ns at a memory (**open**) | `make check-clock-tree`, `clean_seventh` |
-| Utilization of cells and macros | 52% | 49.9% of the fixed core | `make check-utilization`, `clean_seventh` |
-| Outline | die at most 5,440,000 um2 | 2,750.40 x 1,973.16 um, 5,426,979 um2 | `flow/settings.tcl`, `clean_seventh` |
-| Clock gating | at least 90% of flip-flops | 97.0% | `make check-clock-gates`, `clean_seventh` |
-| Placed instances | about 32,000 (plan, corrected in the specification) | 98,308 final without fill cells (macros and antenna diodes in) | `make check-utilization`, `clean_seventh` |
-| Control outputs known after reset | none unknown | none unknown on the final netlist | `make check-reset`, `clean_seventh` |
-| BIST on the final netlist | every macro passes, a stuck bit sets its own fail bit | passes | `make check-bist`, `clean_seventh` |
-| IR drop | 2% at 1.25 times acquisition | passes at 120.56 mW (sign-off's acquisition power, memories included, typical corner, estimate) | `signoff run`, `clean_seventh` |
-| Current density | technology LEF limits | worst at 81.5% of its limit | `make check-current-density`, `clean_seventh` |
-| Global routing | no overflow | none | `grt_seventh` |
-| Detailed routing | no violations | 0 after the ECO's routing | `clean_seventh` |
-| Antenna | no violations | none | `signoff run`, `clean_seventh` |
-| LVS | clean | 13 of 13 items pass (macros as black boxes) | `signoff run`, `clean_seventh` |
-| Parasitics | every loaded net annotated | passes | `signoff run`, `clean_seventh` |
-| Netlist against the RTL (`signoff` `rtl`) | proved | failed in the make run (486 registers unmatched); 7 of 7 items pass in the release run and alone on the same build | `signoff run`, `clean_seventh` |
-| DRC | clean | 3 of 3 items pass, macros as black boxes; density not checked | `signoff run`, `clean_seventh` |
+| Setup, slow corner, extracted | no negative slack | -0.183 ns, 20 of 25,383 endpoints, 1.557 ns in all (**open**; -0.473 ns on `clean_seventh`) | `signoff run`, `clean12` |
+| Hold, every mode and corner | no negative slack | met, worst +0.010 ns | `signoff run`, `clean12` |
+| Slew, capacitance, fanout | Liberty and SDC limits | 3 outputs over capacitance (639.3 fF against 600 fF; 317.7 and 315.2 fF against 300 fF) (**open**); slew and fanout met | `signoff run`, `clean12` |
+| Clock-pin slew at typical | at most 150 ps | 121.39 ps, worst of 11,398 pins | `signoff run`, `clean12` |
+| Skew at port registers | within 500 ps of the mean (sign-off's bar, which the specification takes) | `clk` 2 of 341, worst 0.808 ns; `desp_clk` 0 of 792 (0.322 ns); `shift` 1.089 ns of 1.2 (**open**) | `signoff run`, `clean12` |
+| Clock insertion, slow corner, extracted | at most 3.0 ns, macros included | 4.405 ns at a register, 3.917 ns at a memory (**open**) | `make check-clock-tree`, `clean12` |
+| Utilization of cells and macros | 52% | 49.9% of the fixed core | `make check-utilization`, `clean12` |
+| Outline | die at most 5,440,000 um2 | 2,750.40 x 1,973.16 um, 5,426,979 um2 | `flow/settings.tcl`, `clean12` |
+| Clock gating | at least 90% of flip-flops | 97.0% | `make check-clock-gates`, `clean12` |
+| Placed instances | about 32,000 (plan, corrected in the specification) | 98,958 final without fill cells (macros and antenna diodes in) | `make check-utilization`, `clean12` |
+| Control outputs known after reset | none unknown | none unknown on the final netlist | `make check-reset`, `clean12` |
+| BIST on the final netlist | every macro passes, a stuck bit sets its own fail bit | passes; the BIST paths miss setup by 0.183 ns at the slow corner (the `u_basis1` read paths) | `make check-bist`, `clean12` |
+| IR drop | 2% at 1.25 times acquisition | passes at 118.64 mW (sign-off's acquisition power, memories included, typical corner, estimate): 0.593% on VDD, 0.602% on VSS | `signoff run`, `clean12` |
+| Current density | technology LEF limits | worst at 77.1% of its limit | `make check-current-density`, `clean12` |
+| Global routing | no overflow | none | `clean12` |
+| Detailed routing | no violations | 0 after the ECO's routing | `clean12` |
+| Antenna | no violations | none | `signoff run`, `clean12` |
+| LVS | clean | 13 of 13 items pass (macros as black boxes) | `signoff run`, `clean12` |
+| Parasitics | every loaded net annotated | passes | `signoff run`, `clean12` |
+| Netlist against the RTL (`signoff` `rtl`) | proved | failed in the make run (485 registers and 650 memory inputs unmatched); 7 of 7 items pass alone on the same build (533 s) | `signoff run`, `clean12` |
+| DRC | clean | 3 of 3 items pass, macros as black boxes; density not checked | `signoff run`, `clean12` |
 
 The project's clock check read 3.225 ns on `eco_sixth` because it never
 loaded its extraction into the timer; corrected, it reads 5.683 ns there
 (13ab98a). The outline is fixed in `flow/settings.tcl` (core 2,740.80 x
 1,958.04 um) from the figures of the RTL freeze, so the tap points that
 `signoff/modbury_sst.toml` holds stay put. The run records in `runs/` give
-the details (`runs/seventh_pass.rst` for this pass, then the earlier
+the details (`runs/twelfth_pass.rst` for this pass, then the earlier
 passes), `runs/runs.csv` the table of runs, and `runs/signoff.csv` the
-figures that `signoff run --record` wrote for `clean_seventh`.
+figures that `signoff run --record` wrote for `clean12`.
 
-Open, in order: setup (-0.473 ns, whose worst paths now carry hold delay
-cells from the tree stage and chains of the repair's smallest buffers, with
-their clocks balanced), clock insertion (4.770 ns), tracking power (80.1%),
-the port registers, one capacitance and one clock-pin slew.
+Open, in order: setup (-0.183 ns, the `u_basis1` memory's clock against its
+capturing registers'), the three capacitances, clock insertion (4.405 ns),
+tracking power (80.3%) and two port registers.
+
+The seventh pass (`runs/seventh_pass.rst`) made run `clean_seventh`, one
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty
+build folder at 48dc740, which ended `SIGNOFF FAIL modbury_sst (not signed
+off): 23 passed; failed: rtl, antenna; open: slack, clocks, electrical`:
+setup -0.473 ns on 81 endpoints, hold met (+0.005 ns), one output over its
+capacitance limit, two port registers just over 0.5 ns, one clock pin at
+152.56 ps at typical, insertion 4.770 ns and tracking 80.1%. It is the
+database of release 1.0 (below); its routed picture is
+`runs/routed_seventh.png`.
 
 The eighth pass (`runs/eighth_pass.rst`) took the tree builder's delay
 buffers out and repaired setup on every failing endpoint after the tree and
@@ -198,35 +211,48 @@ setup by 0.183 ns at the slow corner). 0bfc228 balances the port registers
 among the unit gates' enablers (tried to global route only). Its routed
 picture is `runs/routed_eleventh.png`.
 
+The twelfth pass (`runs/twelfth_pass.rst`) took 0bfc228 back (3724ad0), so
+that the flow was clean11's, and ran it once from an empty build folder at
+that commit: run `clean12`, whose final DEF, netlist and GDS are clean11's
+bit for bit, with the same sign-off figures. Beside it, two causes that
+clean11 left were worked on and committed, neither yet routed. 9665388 reads
+the nets of the ECO's earlier sessions on the estimate of their global
+routes, against which the routed capacitance of those nets reads a median
+0.94 and at most 1.52 (the placement estimate: 0.88 and up to 5.75); a
+trial of the ECO's later sessions removed the over-limit output that this
+estimate shows on clean11's ECO output. 8644e91 puts back the clock gates
+that the tree builder moves more than 100 um, such as the gate above the
+`u_basis1` memory; on trials to global route from clean11's placement it
+gained 0.15 ns of setup and 17 ns of TNS and kept every memory read path
+met, where five other tree variants each left one below zero.
+
 The block is flat, so the sign-off's flat timing across a hierarchy does not
 apply to it.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 48dc740, the flow and RTL of run `clean_seventh`. It
-is **not signed off**. `make signoff` from a clean clone at that commit gave
-`SIGNOFF FAIL` (above), and `signoff run signoff/modbury_sst.toml --release`
-on the same build gave
-`SIGNOFF FAIL modbury_sst (not signed off): 24 passed; failed: antenna, slack, clocks, electrical, record`.
-The release bars fail every open item. (At later commits, `signoff/pending`
-carries the figures of the latest run, `clean11`.) Antenna failed on its stale pending
-row and record on `runs/signoff.csv`, which held `eco_sixth`'s figures
-until the make run's `--record` wrote this run's. The pending rows at the
+Release 1.1 is commit 3724ad0, the flow and RTL of run `clean12`, which
+replaces release 1.0 (48dc740, run `clean_seventh`). It is **not signed
+off**: `make signoff` from a clean clone at that commit gave
+`SIGNOFF OPEN modbury_sst (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record` (above). The release run
+(`signoff run signoff/modbury_sst.toml --release`) was not made for 1.1:
+its bars fail every open item, and four are open. The pending rows at the
 release:
 
 | Row | Figure | Cause |
 |---|---|---|
-| `modbury_sst:slack` | -0.473 ns, 81 endpoints | a 0.65 ns hold delay cell and four `sg13g2_buf_1` fanout buffers on the worst path |
-| `modbury_sst:electrical` | 348.3 fF against 300 fF on one output | routed load over the ECO's 30% margin |
-| `modbury_sst:clocks` | port registers at 0.559 and 0.535 ns; one clock pin at 152.56 ps | spread left in the tree and the ingress branch |
-| `clock_insertion` | 4.770 ns against 3.0 ns | a tree ten to twenty cells deep, with 6 to 12 of the builder's delay buffers on most paths |
-| `tracking_power` | 80.1% against 80% | clock network is 48% of acquisition power |
+| `modbury_sst:slack` | -0.183 ns, 20 endpoints | the `u_basis1` memory's clock 1.05 ns after its capturing registers', through a clock gate that the tree builder moved 250 um from its sinks (8644e91 puts such gates back) |
+| `modbury_sst:electrical` | 639.3 fF against 600 fF, 317.7 and 315.2 fF against 300 fF | nets that the ECO made, read on the placement estimate and routed up to 1.7 times it (9665388 reads them on their global routes) |
+| `modbury_sst:clocks` | `u_egress.skid_valid_reg` 0.808 ns before `clk`'s mean | a unit gate's enabler that the branch balance keeps early |
+| `modbury_sst:rtl` | `tool:` the proof fails in the whole make run, passes alone on the same build | the proof's optimised reading of the RTL |
+| `clock_insertion` | 4.405 ns against 3.0 ns | two gate levels and their subtrees in series below the root |
+| `tracking_power` | 80.3% against 80% | the clock network is 46.8% of acquisition power |
 
 The hand-off views of this database were written by the recipes of
-`make views` run one session each, not by `make views` itself
-(`runs/seventh_pass.rst`, Hand-off views); the power,
-BIST and integration documents carry this run's figures where they say so
-(`doc/integration.rst`, `runs/bist_final.rst`).
+`mk/views.mk` in the clone, one session each (abstract and netlists, Liberty and SPEF for the slow, typical and fast corners, SDC for `func`, `mbist` and `shift`); `make views` then ran only its order check, which passes (mean output delay 4.329, 2.692 and 1.791 ns). The views' own timing sessions read -0.338 ns of setup at the slow corner and -0.046 ns of hold at the fast corner, against sign-off's -0.183 and +0.010 ns. `doc/integration.rst` and its generated tables carry this run's figures; `runs/bist_final.rst` describes the BIST check on `clean_seventh`, and `make check-bist` passes on this run's final netlist (`runs/twelfth_pass.rst`).
+
+Release 1.0 (48dc740, `clean_seventh`, setup -0.473 ns on 81 endpoints)
+stays described in `runs/seventh_pass.rst`.
 
 ## Documents
 
