@@ -20,14 +20,30 @@ set_case_analysis 1 [get_ports scan_en]
 
 # Functional data inputs
 # scan_en is held at 1, so every scan flip-flop loads SCD and never its D
-# input; hold between registers at D belongs to func and mbist. Timed here, hold repair in
-# shift put 1.4 ns of delay cells on ingress FIFO read paths that miss setup
-# in func. make check-scan shows that every scan flip-flop's SCE comes from
-# scan_en.
-# Paths from the ports keep their hold check.
-set_false_path -hold -from [all_registers] \
-  -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"] \
-  -filter "direction == input && lib_pin_name == D"]
+# input, and hold between registers at D belongs to func and mbist. Timed
+# here, hold repair in shift put 1.4 ns of delay cells on ingress FIFO read
+# paths that miss setup in func. make check-scan shows that every scan
+# flip-flop's SCE comes from scan_en.
+# The ingress crossing endpoints keep their hold check here: func and mbist
+# cut it as an asynchronous crossing, while in a capture cycle the ingress
+# multiplexer puts the write side on clk, so these are clk paths. They are
+# the head register and the first stage of each synchronizer, 108 D pins.
+# Paths from the ports keep their hold check too.
+set crossing_endpoint {^u_ingress\.(head\[[0-9]+\]_reg|u_sync_[a-z_]+\.stage1(\[[0-9]+\])?_reg)/D$}
+set held_pins {}
+set crossing_pins {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"] \
+    -filter "direction == input && lib_pin_name == D"] {
+  if {[regexp $crossing_endpoint [get_full_name $pin]]} {
+    lappend crossing_pins $pin
+  } else {
+    lappend held_pins $pin
+  }
+}
+if {[llength $crossing_pins] != 108} {
+  error "found [llength $crossing_pins] ingress crossing endpoints, expected 108"
+}
+set_false_path -hold -from [all_registers] -to $held_pins
 
 # Port drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

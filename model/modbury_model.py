@@ -236,12 +236,17 @@ def tracker_update(state, R, dmax, beta, floor_shift):
     det_low = det <= 0 or det < ((h11 * h22) >> floor_shift)
 
     # new basis
+    # new basis: when det is low, the stronger column follows C' alone and the
+    # other restarts from (e1, e2)
+    strong = 1 if h22 > h11 else 0
+    h_strong = h22 if strong else h11
+    divisor = h_strong if det_low else det
     n = y = None
-    if det_low:
+    if divisor <= 0:
         W_new = [tuple(row) for row in W]
     else:
-        n = bitlen(det)
-        m = det >> (n - 16) if n >= 16 else det << (16 - n)
+        n = bitlen(divisor)
+        m = divisor >> (n - 16) if n >= 16 else divisor << (16 - n)
         y = reciprocal(m)
         sh = n + 1 + sg
 
@@ -249,13 +254,19 @@ def tracker_update(state, R, dmax, beta, floor_shift):
             u = sat(v >> (sh - 16), 24) if sh >= 16 else sat(v << (16 - sh), 24)
             return sat((u * y) >> 16, 16)
 
+        start = initial_basis()
         W_new = []
         for i in range(ELEMENTS):
             c1, c2 = C_new[i]
-            num1 = csub(cscale(c1, h22), cmul(c2, conj(h12)))
-            num2 = csub(cscale(c2, h11), cmul(c1, h12))
-            W_new.append(((scale(num1[0]), scale(num1[1])),
-                          (scale(num2[0]), scale(num2[1]))))
+            if det_low:
+                num = (c1, c2)
+            else:
+                num = (csub(cscale(c1, h22), cmul(c2, conj(h12))),
+                       csub(cscale(c2, h11), cmul(c1, h12)))
+            row = [(scale(num[k][0]), scale(num[k][1])) for k in range(2)]
+            if det_low:
+                row[1 - strong] = start[i][1 - strong]
+            W_new.append(tuple(row))
 
     return UpdateResult(W_new, C_new, g11_new, g22_new, g12_new, E,
                         h11, h22, h12, E + sg, det_low,
@@ -308,7 +319,7 @@ def lock_step(locked, count, psd, lock_on, lock_off):
     threshold, needed = lock_off if locked else lock_on
     hit = psd < threshold if locked else psd >= threshold
     count = count + 1 if hit else 0
-    if count >= max(1, needed):
+    if count >= max(1 if locked else 2, needed):
         return not locked, 0
     return locked, count
 
@@ -656,10 +667,11 @@ class Modbury:
             self.acquire_mirrored = not self.acquire_mirrored
 
         # update the power averages
+        # acquisition restarts both averages of every bin it sweeps
         for b in direct + mirrored:
             P = project(self.table[b], W)[2]
-            self.fast[b] = smooth(self.fast[b], P, self.active_fast)
-            self.slow[b] = smooth(self.slow[b], P, self.active_slow)
+            self.fast[b] = smooth(self.fast[b], P, self.active_fast if tracking else 0)
+            self.slow[b] = smooth(self.slow[b], P, self.active_slow if tracking else 0)
 
         # find the peaks
         if direct:

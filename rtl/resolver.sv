@@ -1066,12 +1066,16 @@ module resolver
     smooth_average = fast_read_data;
     smooth_shift = fast_shift;
     if (state == SWEEP) begin
+      // Acquisition restarts both averages with a shift of 0
       for (int j = 0; j < MACS; j++) begin
-        if (backend_active && backend_step == 5'(6 * j + 7)) smooth_valid = 1'b1;
+        if (backend_active && backend_step == 5'(6 * j + 7)) begin
+          smooth_valid = 1'b1;
+          if (!sweep_tracking) smooth_shift = 4'd0;
+        end
         if (backend_active && backend_step == 5'(6 * j + 8)) begin
           smooth_valid = 1'b1;
           smooth_average = slow_read_data;
-          smooth_shift = slow_shift;
+          smooth_shift = sweep_tracking ? slow_shift : 4'd0;
         end
       end
     end else if (sum_request) begin
@@ -1181,7 +1185,9 @@ module resolver
         logic [7:0] limit;
         count_next = lock_compare ? lock_count + 8'd1 : 8'd0;
         limit = locked ? lock_off_count : lock_on_count;
+        // Lock on needs two reports at least, so that both halves are swept
         if (limit == '0) limit = 8'd1;
+        if (!locked && limit == 8'd1) limit = 8'd2;
         if (count_next >= limit) begin
           locked <= !locked;
           lock_count <= '0;

@@ -443,6 +443,8 @@ module tracker #(
   logic [15:0] h12_re_next;
   logic [15:0] h12_im_next;
   logic        det_low_next;
+  logic        basis_fallback;
+  logic        basis_strong;
 
   assign abort = init_start | !running | block_end;
   assign gathering = stage == STAGE_GATHER;
@@ -521,7 +523,7 @@ module tracker #(
           STAGE_SETUP: stage <= STAGE_GATHER;
           STAGE_GATHER: if (gather_complete) stage <= STAGE_REDUCE;
           STAGE_REDUCE: begin
-            if (reduce_complete) stage <= det_low_next ? STAGE_COPY : STAGE_RECIPROCAL;
+            if (reduce_complete) stage <= (det_low_next & !basis_fallback) ? STAGE_COPY : STAGE_RECIPROCAL;
           end
           STAGE_RECIPROCAL: if (reciprocal_done) stage <= STAGE_BASIS;
           STAGE_BASIS: if (basis_complete) stage <= STAGE_DONE;
@@ -950,10 +952,16 @@ module tracker #(
   logic [32:0] magnitude_all;
   logic [6:0]  magnitude_length;
   logic        floor_below;
+  logic        determinant_low;
+  logic [15:0] strong_value;
+  logic [6:0]  strong_length;
+  logic        strong_positive;
 
   assign magnitude_length = bit_length(64'(magnitude_all));
   assign reduce_complete = reduce_step == 5'd21;
-  assign reciprocal_start = stage == STAGE_REDUCE & reduce_complete & !det_low_next;
+  assign reciprocal_start = stage == STAGE_REDUCE & reduce_complete & (!det_low_next | basis_fallback);
+  assign determinant_low = !determinant_positive | floor_below;
+  assign strong_positive = !strong_value[15] & (|strong_value);
 
   always_ff @(posedge gated_clk) begin
     if (stage != STAGE_REDUCE) begin
@@ -976,15 +984,27 @@ module tracker #(
           h12_re_next <= shifted_re[15:0];
           h12_im_next <= shifted_im[15:0];
         end
+        // Pick the column with the larger diagonal for a low determinant
+        5'd12: begin
+          basis_strong <= $signed(h22_next) > $signed(h11_next);
+          strong_value <= ($signed(h22_next) > $signed(h11_next)) ? h22_next : h11_next;
+        end
+        5'd13: strong_length <= bit_length(64'(strong_value));
         5'd18: begin
           determinant_length <= bit_length(64'(determinant[31:0]));
           determinant_positive <= !determinant[32] & (|determinant[31:0]);
         end
         5'd19: floor_value <= shifted_re[31:0];
         5'd20: begin
-          det_low_next <= !determinant_positive | floor_below;
-          mantissa <= shifted_im[15:0];
-          basis_shift <= determinant_length + 7'(reduce_shift) - 7'd1;
+          det_low_next <= determinant_low;
+          basis_fallback <= determinant_low & strong_positive;
+          if (determinant_low) begin
+            mantissa <= 16'(strong_value << (7'd16 - strong_length));
+            basis_shift <= strong_length + 7'(reduce_shift) - 7'd1;
+          end else begin
+            mantissa <= shifted_im[15:0];
+            basis_shift <= determinant_length + 7'(reduce_shift) - 7'd1;
+          end
         end
         default: ;
       endcase
@@ -1201,7 +1221,7 @@ module tracker #(
           load = basis_reads;
           next_a_re = working_data[31:0];
           next_a_im = working_data[63:32];
-          next_b_re = 17'($signed(h22_next));
+          next_b_re = basis_fallback ? 17'd1 : 17'($signed(h22_next));
           next_control.accumulate = 1'b1;
           next_control.target = 3'd0;
         end
@@ -1210,7 +1230,7 @@ module tracker #(
           load = basis_reads;
           next_a_re = working_data[31:0];
           next_a_im = working_data[63:32];
-          next_b_re = 17'($signed(h11_next));
+          next_b_re = basis_fallback ? 17'd1 : 17'($signed(h11_next));
           next_control.accumulate = 1'b1;
           next_control.target = 3'd1;
         end
@@ -1218,8 +1238,8 @@ module tracker #(
           // ... - c2 conj(h12)
           load = basis_reads;
           load_a = 1'b0;
-          next_b_re = 17'($signed(h12_re_next));
-          next_b_im = 17'($signed(h12_im_next));
+          next_b_re = basis_fallback ? 17'd0 : 17'($signed(h12_re_next));
+          next_b_im = basis_fallback ? 17'd0 : 17'($signed(h12_im_next));
           next_signs = SIGNS_NEGATIVE_CONJUGATE_B;
           next_control.addend = ADDEND_ACCUMULATOR;
           next_control.accumulate = 1'b1;
@@ -1230,8 +1250,8 @@ module tracker #(
           load = basis_reads;
           next_a_re = sum_hold[31:0];
           next_a_im = sum_hold[63:32];
-          next_b_re = 17'($signed(h12_re_next));
-          next_b_im = 17'($signed(h12_im_next));
+          next_b_re = basis_fallback ? 17'd0 : 17'($signed(h12_re_next));
+          next_b_im = basis_fallback ? 17'd0 : 17'($signed(h12_im_next));
           next_signs = SIGNS_NEGATIVE;
           next_control.addend = ADDEND_ACCUMULATOR;
           next_control.accumulate = 1'b1;
@@ -1665,6 +1685,13 @@ module tracker #(
       work_write = 1'b1;
       work_address = {2'b00, control_result.row};
       work_data = {result_narrow, column_low, first_column};
+      // Restart the weaker column from (e1, e2) after a low determinant
+      if (basis_fallback && !basis_strong) begin
+        work_data[63:32] = control_result.row == 4'd1 ? 32'h0000_4000 : 32'd0;
+      end
+      if (basis_fallback && basis_strong) begin
+        work_data[31:0] = control_result.row == 4'd0 ? 32'h0000_4000 : 32'd0;
+      end
     end else if (issue_stage[2].kind == ISSUE_COPY) begin
       work_write = 1'b1;
       work_address = {2'b00, issue_stage[2].row};

@@ -199,7 +199,7 @@ def lock_replay(fields, on, off):
         threshold, needed = off if locked else on
         hit = report["psd"] < threshold if locked else report["psd"] >= threshold
         count = count + 1 if hit else 0
-        if count >= max(1, needed):
+        if count >= max(1 if locked else 2, needed):
             locked, count = not locked, 0
         if report["locked"] != locked:
             errors.append((report["number"], "locked flag"))

@@ -59,8 +59,8 @@ class ResolverReference:
 
         for b in direct + mirrored:
             P = project(self.table[b], W)[2]
-            self.fast[b] = smooth(self.fast[b], P, self.fast_shift)
-            self.slow[b] = smooth(self.slow[b], P, self.slow_shift)
+            self.fast[b] = smooth(self.fast[b], P, self.fast_shift if tracking else 0)
+            self.slow[b] = smooth(self.slow[b], P, self.slow_shift if tracking else 0)
         if direct:
             self.peak_d = max(direct, key=lambda b: (self.fast[b], -b))
             self.psd = self.slow[self.peak_d]
@@ -81,7 +81,7 @@ class ResolverReference:
         else:
             threshold, count = self.lock_off
             self.lock_count = self.lock_count + 1 if self.psd < threshold else 0
-        if self.lock_count >= max(1, count):
+        if self.lock_count >= max(1 if self.locked else 2, count):
             self.locked = not self.locked
             self.lock_count = 0
             self.acquire_mirrored = False
