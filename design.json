@@ -66,6 +66,7 @@
     "plusargs": [
       "+test=acquisition",
       "+test=tracking",
+      "+test=recovery",
       "+test=idle",
       "+test=config",
       "+test=modes",

@@ -95,9 +95,11 @@ parts of g12':
 
 The determinant is low when det <= 0 or det < (h11 h22) >>> F.
 
-Reciprocal. When det is not low, with n = bitlen(det):
+Reciprocal. The divisor d is det when the determinant is not low. When it is
+low, d is the larger of h11 and h22, taken from column k, where k = 2 when
+h22 > h11 and k = 1 otherwise. When d > 0, with n = bitlen(d):
 
-    m  = det >>> (n - 16)  if n >= 16,  else det << (16 - n)      (2^15 <= m < 2^16)
+    m  = d >>> (n - 16)  if n >= 16,  else d << (16 - n)          (2^15 <= m < 2^16)
     y0 = SEED[(m >>> 10) & 31],  SEED[i] = floor(2^31 / (2^15 + 1024 i + 512))
 
 followed by two Newton-Raphson steps, each
@@ -118,7 +120,11 @@ and for each part v of num1 and num2, with sh = n + 1 + sg:
     w = sat_16((u y) >>> 16)
 
 which gives W'(i,1) from num1 and W'(i,2) from num2. When the determinant is
-low, W' = W and the status flag ``det_low`` is set for this update.
+low, the status flag ``det_low`` is set for this update, num_k = c_k, so that
+column k becomes C'(:,k) divided by its own diagonal of G, and the other column
+of W' is that column of (e1, e2). With one ray G has rank one, and this step
+moves column k onto the ray while the restarted column keeps the basis two
+dimensional. When d <= 0, W' = W.
 
 Publish. At the block boundary that ends the next block, W' and C' become the
 published basis and sums, G becomes (g11', g22', g12'), E becomes E', and the
@@ -143,7 +149,10 @@ Power averages, with ``af`` and ``as`` the fast and slow shifts:
     Pf(b) = Pf(b) + ((P - Pf(b)) >>> af)
     Ps(b) = Ps(b) + ((P - Ps(b)) >>> as)
 
-Both start at 0 after initialization.
+Both start at 0 after initialization. An acquisition sweep sets both averages
+of every bin that it sweeps to P (the rule above with af = as = 0), so that
+after a loss of lock no bin keeps a value from an earlier basis. Tracking
+sweeps follow the rule above.
 
 Sweeps. In acquisition the resolver sweeps bins 0 to 127 (the direct half) in
 one block and bins 128 to 255 (the mirrored half) in the next, starting with
@@ -194,7 +203,7 @@ so that the array output weight^H x keeps the direct ray.
 Lock. After each report the detector compares psd with the thresholds. While
 unlocked, a report with psd >= LOCK_ON.threshold increments a counter and any
 other report clears it, and the detector locks when the counter reaches
-max(1, LOCK_ON.count). While locked, a report with psd < LOCK_OFF.threshold
+max(2, LOCK_ON.count), so that acquisition has swept both halves first. While locked, a report with psd < LOCK_OFF.threshold
 increments the counter and any other clears it, and the detector unlocks when
 it reaches max(1, LOCK_OFF.count). The counter is cleared on each change of
 state. The next sweep uses the new state.

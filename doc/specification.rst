@@ -163,7 +163,11 @@ initialization is kept simple.
 
 The reciprocal unit normalizes det G, seeds from a 32-entry table and runs two
 Newton-Raphson steps on its own multiplier. When det G is at or below the
-configured floor relative to g11 g22, the basis is kept and ``det_low`` is set.
+configured floor relative to g11 g22, as it is with a single strong ray,
+``det_low`` is set. The column with the larger diagonal of G is then divided by
+that diagonal alone and the other column restarts from (e1, e2), so that one
+ray still moves the basis onto itself. The basis is kept only when that
+diagonal is not positive.
 When the update has not finished by the block boundary, nothing is published
 and ``late`` is set.
 
@@ -178,14 +182,17 @@ average by read-modify-write, two accesses per bin on each single-port
 memory, so a bin takes 34 cycles.
 
 In acquisition the resolver sweeps bins 0 to 127 in one block and 128 to 255
-in the next. Once locked it sweeps a 16-bin window around each peak every
-block. The fast average picks the peaks. The projected power of a steering
+in the next, and sets both averages of each bin to the new power, so that a
+reacquisition after a loss of lock ranks the bins by the current basis. Once
+locked it sweeps a 16-bin window around each peak every block, and the
+averages smooth. The fast average picks the peaks. The projected power of a steering
 vector measures how well it lies in the subspace, not how strong its ray is,
 and both rays lie in a two-dimensional subspace. The resolver therefore
 solves for the ray powers as the diagonal of B^-1 G B^-H, where B holds the
 projections of the two peak bins and G is published with the basis, smooths
 them, and reports them with their split. The slow average at the direct peak
-drives the lock detector. Last, the direct-path weights are formed as
+drives the lock detector, which locks after two reports at the least, so that
+both halves have been swept before tracking starts. Last, the direct-path weights are formed as
 conj(p1) w1 + conj(p2) w2, the projection of the direct steering vector onto
 the subspace, which keeps the direct ray in the array output.
 

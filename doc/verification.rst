@@ -134,6 +134,9 @@ tracking      case ``tracking`` (lock after two reports), then case        repor
               ``edges``: both peaks at the top of their halves, a          reports, three of them in the power window (blocks 4 to 6)
               ``LOCK_OFF`` count of 0, and beta 0xFFFF over a drop of      and no other, ``STATUS.late`` clear
               30 dB in level
+recovery      cases ``early_lock`` (``LOCK_ON`` count 1, then 0),          reports equal to the model, ``STATUS`` and ``BLOCKS`` after
+              ``reacquire`` (rays moved, one forced loss of lock) and      the last two cases, ``det_low`` clear in the last report of
+              ``single_ray`` (one ray, 50 dB over the noise)               ``single_ray``
 idle          ``run`` with no snapshots, quiet bus, then case ``corners``  no egress and ``tready`` high while idle; reports of
                                                                            ``corners`` equal to the model
 config        a write in the first cycle after reset, every register,      reset values, write masks, read-back, 13 bad packets         R5
@@ -210,6 +213,11 @@ backpressure   reads in the middle of blocks                                    
 stream         snapshots before ``run`` and three misaligned groups                    stream
 restart        4 blocks after reset                                                    resets, modes
 stationary     identical snapshots, so that lost ones change nothing                   link_reset
+early_lock     line-array table, rays at bins 57 and 217 with a random phase in every  recovery
+               snapshot, two runs of 10 blocks with ``LOCK_ON`` counts 1 and 0
+reacquire      rays at bins 46 and 163 for 10 blocks, then at 113 and 191, one loss    recovery
+               of lock forced by ``LOCK_OFF`` in block 22
+single_ray     one ray at bin 75, 1,400 ADC units over noise of 1, 14 blocks           recovery
 ============== ======================================================================= =============
 
 The generator also checks that each case reaches what it is meant to reach,
@@ -219,7 +227,11 @@ exponent that falls at least three times, a stored sum that saturates when
 doubled and an updated sum at the 32-bit limit. ``corners`` must have G with
 no reduction shift, a split of 0/0, a direct power below 1 with h11 > 0, a
 split at 65535 with Sm = 0, and a path power division that saturates on its
-first quotient bit.
+first quotient bit. ``early_lock`` must stay unlocked after the first report
+of each run and lock after the second, ``reacquire`` must lose lock exactly
+once and name the rays' new bins in every report from the next lock on, and
+``single_ray`` must have an update with a low determinant, a basis that leaves
+(e1, e2) and the ray's bin as direct peak from the third report on.
 
 Mutants
 -------

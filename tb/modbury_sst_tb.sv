@@ -941,6 +941,26 @@ module modbury_sst_tb;
     check_drops(16'd0, 16'd0, 16'd0, 16'd0);
   endtask
 
+  // Test recovery: lock-on only after both halves are swept, reacquisition
+  // after a loss of lock at the rays' new bins, and a single clean ray that
+  // moves the basis off its start
+  task automatic test_recovery();
+    watchdog_ns = 3.0e6;
+    start_up(1'b0);
+    repeat (64) @(negedge clk);
+    run_case("early_lock");
+    check_drops(16'd0, 16'd0, 16'd0, 16'd0);
+
+    write_register(REG_CONTROL, 64'h0);
+    run_case("reacquire");
+    check_after_stream(case_blocks);
+
+    write_register(REG_CONTROL, 64'h0);
+    run_case("single_ray");
+    check_after_stream(case_blocks);
+    if (last_report_flags[3] !== 1'b0) fail("det_low set in the last single-ray report");
+  endtask
+
   // Test idle: running, no snapshots, quiet bus, then silent and faint
   // snapshots that leave the path powers and the split at their limits
   task automatic test_idle();
@@ -1732,6 +1752,7 @@ module modbury_sst_tb;
     case (test_name)
       "acquisition": test_acquisition();
       "tracking": test_tracking();
+      "recovery": test_recovery();
       "idle": test_idle();
       "config": test_config();
       "modes": test_modes();

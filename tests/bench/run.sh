@@ -40,7 +40,7 @@ own=$(grep -cE '^%Warning.*tb/modbury_sst_tb.sv' "$build/build.log" || true)
 printf 'built in %.1f s, %s bench warnings\n' "$(echo "$(date +%s.%N) - $start" | bc)" "$own"
 
 # Run each test from the repository root, as the sign-off does
-tests=${*:-"acquisition tracking idle config modes bist backpressure stream resets link_reset scan_mode"}
+tests=${*:-"acquisition tracking recovery idle config modes bist backpressure stream resets link_reset scan_mode"}
 failed=0
 total=0
 cd "$root"

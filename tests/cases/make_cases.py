@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Testbench case files from the reference model
 
+import math
 import sys
 from pathlib import Path
 
@@ -421,8 +422,123 @@ def corners():
     return case
 
 
+# Line array of 16 elements at half-wavelength spacing, with bins evenly
+# spaced in u = sin(elevation): u = 0.9 (b mod 128 + 0.5) / 128, negated for
+# the mirrored half
+def line_phasors(bin_):
+    u = 0.9 * ((bin_ % mm.DIRECT_BINS) + 0.5) / mm.DIRECT_BINS
+    if bin_ >= mm.DIRECT_BINS:
+        u = -u
+    return [complex(math.cos(math.pi * i * u), math.sin(math.pi * i * u))
+            for i in range(mm.ELEMENTS)]
+
+
+def line_table():
+    return [[(round(100 * z.real), round(100 * z.imag)) for z in line_phasors(b)]
+            for b in range(mm.BINS)]
+
+
+def random_phase_snapshots(rng, rays, noise, count):
+    # Each ray gets a new random phase in every snapshot
+    result = []
+    for _ in range(count):
+        x = [0j] * mm.ELEMENTS
+        for bin_, amplitude in rays:
+            phase = 2 * math.pi * rng.next() / (1 << 32)
+            rotation = amplitude * complex(math.cos(phase), math.sin(phase))
+            for i, z in enumerate(line_phasors(bin_)):
+                x[i] += rotation * z
+        result.append([(mm.sat(round(v.real) + rng.noise(noise), 12),
+                        mm.sat(round(v.imag) + rng.noise(noise), 12)) for v in x])
+    return result
+
+
+def near(value, target):
+    return abs(value - target) <= 1
+
+
+def early_lock():
+    # A lock-on count of 1, then of 0: the detector must not lock on the
+    # first report, which sweeps the direct half alone
+    rng = sc.Lcg(41)
+    rays = [(57, 1000.0), (217, 600.0)]
+    case = Case("early_lock")
+    case.steering(line_table())
+    case.write(mm.REG_BETA, 0x8000)
+    runs = []
+    for lock_on in ((1 << 32), 0):
+        case.write(mm.REG_LOCK_ON, lock_on)
+        case.run()
+        first = len(case.reports())
+        case.snapshots(random_phase_snapshots(rng, rays, 8, 10 * BLOCK + 32))
+        if lock_on:
+            case.stop()
+        runs.append(case.reports()[first:])
+    case.finish()
+    for reports in runs:
+        check(len(reports) >= 8, "early_lock: fewer than eight reports in a run")
+        check(not reports[0]["locked"], "early_lock: locked after the direct half alone")
+        check(reports[1]["mirrored"] and reports[1]["locked"],
+              "early_lock: no lock after the mirrored half")
+        check(all(near(r["peak_d"], 57) and near(r["peak_m"], 217) for r in reports[-4:]),
+              "early_lock: the peaks are not the rays' bins")
+    return case
+
+
+def reacquire():
+    # The rays move while the detector stays locked on their old bins, then
+    # one forced loss of lock: acquisition must find them where they are now
+    rng = sc.Lcg(861)
+    before = [(46, 1200.0), (163, 600.0)]
+    after = [(113, 1200.0), (191, 600.0)]
+    case = Case("reacquire")
+    case.steering(line_table())
+    case.write(mm.REG_BETA, 0x8000)
+    case.write(mm.REG_LOCK_ON, (2 << 32) | 0x0100_0000)
+    case.write(mm.REG_LOCK_OFF, (2 << 32) | 0x0010_0000)
+    case.run()
+    case.snapshots(random_phase_snapshots(rng, before, 8, 10 * BLOCK))
+    case.snapshots(random_phase_snapshots(rng, after, 8, 12 * BLOCK + 32))
+    case.write(mm.REG_LOCK_OFF, (1 << 32) | 0xFFFF_FFFF)
+    case.snapshots(random_phase_snapshots(rng, after, 8, BLOCK))
+    case.write(mm.REG_LOCK_OFF, (2 << 32) | 0x0010_0000)
+    case.snapshots(random_phase_snapshots(rng, after, 8, 8 * BLOCK - 32))
+    case.finish()
+    reports = case.reports()
+    lost = [i for i, (a, b) in enumerate(zip(reports, reports[1:])) if a["locked"] and not b["locked"]]
+    check(len(lost) == 1, "reacquire: not exactly one loss of lock")
+    later = reports[lost[0] + 1:]
+    check(any(r["locked"] for r in later), "reacquire: no lock after the loss")
+    check(all(near(r["peak_d"], 113) and near(r["peak_m"], 191)
+              for r in later[later.index(next(r for r in later if r["locked"])):]),
+          "reacquire: a report after the new lock names a bin without a ray")
+    return case
+
+
+def single_ray():
+    # One clean ray: the basis must leave (e1, e2) and follow it
+    rng = sc.Lcg(47)
+    case = Case("single_ray")
+    case.steering(line_table())
+    # Registers at their reset values, which the bench's earlier cases changed
+    for address, value in ((mm.REG_BETA, mm.BETA_RESET), (mm.REG_FLOOR, mm.FLOOR_RESET),
+                           (mm.REG_SMOOTH, mm.SMOOTH_RESET), (mm.REG_LOCK_ON, mm.LOCK_ON_RESET),
+                           (mm.REG_LOCK_OFF, mm.LOCK_OFF_RESET)):
+        case.write(address, value)
+    case.run()
+    case.snapshots(random_phase_snapshots(rng, [(75, 1400.0)], 1, 14 * BLOCK))
+    case.finish()
+    case.collect_updates()
+    reports = case.reports()
+    check(len(reports) >= 12, "single_ray: fewer than twelve reports")
+    check(all(near(r["peak_d"], 75) for r in reports[2:]), "single_ray: the direct peak is not the ray's bin")
+    check(reports[-1]["W"] != mm.initial_basis(), "single_ray: the basis stayed at (e1, e2)")
+    check(any(result.det_low for _, result in case.updates), "single_ray: no update with a low determinant")
+    return case
+
+
 CASES = [acquisition, tracking, modes, reload, backpressure, stream, restart, stationary,
-         edges, corners]
+         edges, corners, early_lock, reacquire, single_ray]
 
 
 def main():

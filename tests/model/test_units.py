@@ -2,7 +2,7 @@
 
 import pytest
 
-from modbury_model import (ELEMENTS, SEED, TrackerState, cadd, cmul, conj, covariance,
+from modbury_model import (ELEMENTS, ONE, SEED, TrackerState, cadd, cmul, conj, covariance,
                            csat, cshift, dmax,
                            entry_location, lock_step, path_powers, project, reciprocal, split,
                            tracker_update, weights)
@@ -127,13 +127,18 @@ def test_tracker_exponent_follows_level_drop(tracked):
         state = result.published_state()
 
 
-def test_tracker_det_low_keeps_basis():
-    print("checking that a singular G keeps the basis and raises det_low")
+def test_tracker_det_low_keeps_strong_column():
+    print("checking that a singular G moves the stronger column, restarts the other and raises det_low")
     state = TrackerState.initial()
     R = {(i, j): (0, 0) for i in range(ELEMENTS) for j in range(i, ELEMENTS)}
-    R[(0, 0)] = (1 << 24, 0)
     result = tracker_update(state, R, dmax(R), 0xE000, 16)
     assert result.det_low and result.W == state.W and result.y is None
+    R[(0, 0)] = (1 << 24, 0)
+    R[(0, 3)] = (1 << 23, 1 << 22)
+    result = tracker_update(state, R, dmax(R), 0xE000, 16)
+    assert result.det_low and result.y is not None
+    assert [row[1] for row in result.W] == [row[1] for row in state.W]
+    assert abs(result.W[0][0][0] - ONE) <= 2 and abs(result.W[3][0][0] - ONE // 2) <= 2
     R[(1, 1)] = (1 << 24, 0)
     result = tracker_update(state, R, dmax(R), 0xE000, 16)
     assert not result.det_low and result.y is not None
@@ -210,5 +215,6 @@ def test_lock_step():
     assert lock_trace([100, 120, 99, 100, 100, 100, 49, 49, 50, 49, 49, 49],
                       on, off) == [0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 0]
 
-    print("checking that a count of 0 acts as 1")
-    assert lock_trace([100, 100, 0, 0, 100], (100, 0), (50, 0)) == [1, 1, 0, 0, 1]
+    print("checking that lock-on needs two reports at counts 0 and 1, and lock-off one at count 0")
+    assert lock_trace([100, 100, 0, 0, 100, 100], (100, 0), (50, 0)) == [0, 1, 0, 0, 0, 1]
+    assert lock_trace([100, 0, 100, 100, 100], (100, 1), (50, 1)) == [0, 0, 0, 1, 1]
