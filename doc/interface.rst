@@ -104,13 +104,15 @@ other  --                discarded and counted in ``DROPS.bad_packet``
 Configuration beats are executed in arrival order. Writes never stall the
 stream. A register read waits at the head of the FIFO until the egress has
 room for its answer, so the stream can stall behind a read while
-``m_axis_tready`` is low. Each read is answered exactly once, in order.
+``m_axis_tready`` is low. Each read is answered exactly once, in order, unless a link reset drops it
+first.
 
 A steering write is executed only while the block is stopped and BIST is not
 running. At any other time (initializing, running, BIST) it is discarded and
 counted in ``DROPS.steering_refused``, and the stream keeps flowing. Address
 bits [9:8] select the steering memory *m* (elements 4m to 4m+3) and bits [7:0]
-the bin. Bits [23:10] must be 0, otherwise the beat counts as a bad packet.
+the bin. Bits [23:10] must be 0, otherwise the beat counts as a bad packet in
+every state, and never as a refused steering write.
 The data word holds element 4m+e in bits [16e+15:16e], with the in-phase part
 in the low byte and the quadrature part in the high byte, both two's complement
 with 8 bits.
@@ -136,13 +138,13 @@ Address Name          Type Reset value            Fields
 0x000   ``ID``        RO   0x004D4F4442555259     ASCII "MODBURY"
 0x001   ``CONTROL``   RW   0                      [0] ``run``
 0x002   ``STATUS``    RO   0                      see below
-0x003   ``BIST``      RO   0                      [11:0] ``fail`` per memory, [16] ``done``, [17] ``pass``
+0x003   ``BIST``      RO   0                      [2L+7:0] ``fail`` per memory, [16] ``done``, [17] ``pass``
 0x004   ``BETA``      RW   0xE000                 [15:0] forgetting factor beta, unsigned Q0.16
 0x005   ``FLOOR``     RW   16                     [4:0] determinant floor shift F
 0x006   ``SMOOTH``    RW   0x401                  [3:0] fast shift ``af``, [11:8] slow shift ``as``
 0x007   ``LOCK_ON``   RW   0x0308000000           [31:0] threshold, [39:32] count
 0x008   ``LOCK_OFF``  RW   0x0304000000           [31:0] threshold, [39:32] count
-0x009   ``DROPS``     RC   0                      four saturating 16-bit counters, see below
+0x009   ``DROPS``     WC   0                      four saturating 16-bit counters, see below
 0x00A   ``BLOCKS``    RO   0                      [31:0] blocks completed since ``run`` was set
 ======= ============= ==== ====================== =====================================================
 
@@ -163,9 +165,15 @@ Bit   Name             Meaning
 
 ``DROPS`` fields: [15:0] ``steering_refused``, [31:16] ``report_dropped``,
 [47:32] ``bad_packet``, [63:48] ``misaligned``. A write of any value to
-``DROPS`` clears all four counters, and is not counted.
+``DROPS`` clears all four counters, and is not counted. A read does not clear
+them. An event counted in the cycle of the clearing write is kept, so its
+counter reads 1. A misaligned group is counted one ``clk`` cycle after its
+closing beat leaves the FIFO, so a read or write of ``DROPS`` that directly
+follows that beat, with no idle cycle between, neither sees nor clears it.
 
-The memory order of the ``BIST.fail`` bits is:
+The ``BIST.fail`` bits hold the lanes' memories first, lane k's ``u_ram_re``
+at bit 2k and ``u_ram_im`` at bit 2k + 1, then ``u_basis0``, ``u_basis1``, the
+four steering memories and the two power memories. At L = 2 the order is:
 
 === =======================================
 Bit Memory
@@ -185,27 +193,31 @@ Bit Memory
 === =======================================
 
 Writes to ``BETA``, ``FLOOR``, ``SMOOTH``, ``LOCK_ON`` and ``LOCK_OFF`` take
-effect at the next block boundary, or at ``run`` if the block is stopped. A
-forgetting factor above 0.9375 (0xF000) is allowed, but the tracker's stored
-sums can then saturate after a drop in signal level.
+effect at the first block boundary after the write leaves the FIFO, or at
+``run`` if the block is stopped. Snapshots wait in the FIFO for their slots, so
+a write that follows a block's last snapshot by at most two snapshots can take
+effect at that block's boundary or the next. A forgetting factor above 0.9375
+(0xF000) is allowed, but the tracker's stored sums can then saturate after a
+drop in signal level.
 
 Run, stop and initialization
 ----------------------------
 
 After reset the block is stopped. Writing ``CONTROL.run`` = 1 while stopped
 starts the initialization pass, which takes about 300 cycles and sets
-``STATUS.init``. It writes both basis memories with W = (e1, e2) and C = 0,
-clears both power memories and the tracker's G, exponent and history flag,
-resets the lock detector to unlocked and the acquisition sweep to the direct
-half, and clears ``STATUS.late``, ``STATUS.det_low``, ``STATUS.published``
-and ``BLOCKS``. The block then runs.
+``STATUS.init``. ``CONTROL.run`` reads 1 during initialization. It writes both
+basis memories with W = (e1, e2) and C = 0, clears both power memories and the
+tracker's G, exponent and history flag, resets the lock detector to unlocked
+and the acquisition sweep to the direct half, and clears ``STATUS.late``,
+``STATUS.det_low``, ``STATUS.published`` and ``BLOCKS``. The block then runs.
 
-Writing ``run`` = 0 while running stops the block at once. The block being
-accumulated and any tracker update or resolver sweep in progress are
-abandoned. A report already handed to the egress is still sent. Writing
-``run`` = 1 while running, or ``run`` = 0 while stopped, changes nothing.
-Writing ``run`` = 1 while BIST runs is ignored and counted as a bad packet, and
-``CONTROL.run`` keeps reading 0.
+Writing ``run`` = 0 while running or initializing stops the block at once. The
+block being accumulated and any tracker update or resolver sweep in progress
+are abandoned. A report already handed to the egress is still sent. A stop
+leaves the ``STATUS`` bits 3 to 7 and ``BLOCKS`` as they are until the next
+``run``. Writing ``run`` = 1 while running, or ``run`` = 0 while stopped,
+changes nothing. Writing ``run`` = 1 while BIST runs is ignored and counted as
+a bad packet, and ``CONTROL.run`` keeps reading 0.
 
 A block is 64 accepted snapshots. The tracker works on a block only after it
 has been wholly accumulated since initialization, and the resolver sweeps only
@@ -221,8 +233,11 @@ register read answer is a single beat with ``m_axis_tuser`` = 1 and
 beats with ``m_axis_tuser`` = 0 and ``m_axis_tlast`` = 1 on the last beat.
 
 When both are waiting at the end of a packet, the read answer goes first. The
-egress holds one report. A report that is ready while the previous one has not
-fully left is dropped and counted in ``DROPS.report_dropped``. A dropped report
+egress holds one read answer. A read behind it waits in the FIFO, and its
+answer and a report that is ready when the held answer leaves go in either
+order. The egress holds one report. A report that is ready before the last
+beat of the previous one has moved into the egress's two output registers is
+dropped and counted in ``DROPS.report_dropped``. A dropped report
 still takes its report number, so the host sees the gap.
 
 Report
@@ -268,8 +283,9 @@ and keeps passing ``soft_in`` to ``soft_out``.
 
 ``desp_rst_n`` alone resets the ingress link and nothing else. ``s_axis_tready``
 falls at once. The core sees the request through a synchronizer and then, in
-its own clock: discards the snapshot being assembled, empties the FIFO (beats
-already in it are lost, configuration beats too) and acknowledges. A snapshot
+its own clock: discards the snapshot being assembled, empties the FIFO, its
+eight entries and the beat waiting at its head (up to nine beats, configuration
+beats and a waiting register read too), and acknowledges. A snapshot
 that was complete before the request, and the block state, are kept, and a
 running block continues with the next accepted snapshot. ``s_axis_tready``
 rises again once the acknowledgement has been seen by the despreader side and
@@ -282,8 +298,8 @@ After either reset the block accepts a beat in the first cycle in which
 Memory BIST
 -----------
 
-The BIST start opcode runs March C- at speed through the BIST port of all 12
-memories in parallel, with solid backgrounds of all zeros and all ones. A
+The BIST start opcode runs March C- at speed through the BIST port of all 2L + 8
+memories (12 at L = 2) in parallel, with solid backgrounds of all zeros and all ones. A
 two-port memory is tested through port A and then through port B. A run takes
 about 5,200 cycles, during which ``STATUS.bist_busy`` is 1. At the end
 ``BIST.done`` is set, ``BIST.fail`` holds one sticky bit per memory and

@@ -434,8 +434,7 @@ routes (``make eco``); that is the final database.
 Test
 ----
 
-Scan inserts eight chains balanced to within one flip-flop: four of 1,421
-and four of 1,420 at L = 2. The chains are stitched after global placement
+Scan inserts eight chains balanced to within one flip-flop. The chains are stitched after global placement
 (``flow/scan_chains.tcl``). The core is cut into eight upright strips of equal
 flop count, west to east, and each chain runs up and down an even number of
 40 um columns of its strip, so it starts and ends at the south edge beside
