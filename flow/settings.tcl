@@ -212,8 +212,13 @@ set hold_buffer sg13g2_dlygate4sd3_1
 # Metal2 and 0.5 on Metal3 needed 42 extra iterations against congestion
 # (9 min 51 s) in grt_third and detoured 611 clock nets to more than twice
 # their span; 0.45 and 0.3 needed 15 (1 min 56 s), with 507 such clock
-# nets and 4% less wire (trial grt_adjust4 on the same database)
-set routing_adjustments {Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# nets and 4% less wire (trial grt_adjust4 on the same database). Metal5
+# carries no pin access and keeps 0.05: at 0.15, clean14's placement left 46
+# edges over by one track after 60 iterations, 56 of the 105 overflow on
+# Metal5 and most of it where the covariance lanes' gather bus enters the
+# tracker (x 600 to 900 um, y 700 to 1,200 um); at 0.05 the same database
+# routed without overflow after 21 iterations (trial grt_metal5)
+set routing_adjustments {Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.05 TopMetal1 0.15}
 set congestion_iterations 60
 set antenna_diode sg13g2_antennanp
 # eco_sixth's three rounds left 80, 10, 2, then 1 net; the margin asks for
