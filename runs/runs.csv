@@ -19,7 +19,7 @@ cts_backs,b99f55e,clock tree,-1.021,-32.863,0.050,,,5.367,,,,second_pass.rst
 grt_backs,b99f55e,global route,,,,not converged,,5.367,,,,second_pass.rst
 place_spread,3eb8af4,placement,-0.173,-0.321,-0.709,,,5.367,1.497,45.7,99040,second_pass.rst
 cts_spread,3eb8af4,clock tree,-0.463,-9.085,0.050,,,5.367,1.790,51.2,110690,second_pass.rst
-grt_spread,3eb8af4,global route,-0.779,-79.7,-0.90,0 (hold repair stopped, GRT-0232),,5.367,,,,second_pass.rst
+grt_spread,3eb8af4,global route,-0.779,-79.7,-0.90,"0 (hold repair stopped, GRT-0232)",,5.367,,,,second_pass.rst
 grt_rtlsynth,e3d2a4b,global route,,,,143 after 60 iterations,,5.367,,,,third_pass.rst
 cts_drive,64b6ad2,clock tree,-0.46,-9.04,0.05,,,5.367,,51,,third_pass.rst
 grt_drive,bf8bd01,global route,-1.040,-118.3,-1.11,0 (hold repair stopped after 40 min),,5.367,,,,third_pass.rst
@@ -74,7 +74,7 @@ cts_tenth_balanced,dea3d1a (trial on clean_ninth's placement),clock tree and rep
 grt_tenth_balanced,dea3d1a (trial on clean_ninth's placement),global route,-1.36,-49.90,0.02,0,,5.367,,,,tenth_pass.rst
 grt_tenth_pins_a,trial on clean_ninth's placement (hold at the pins in every stage; not committed),global route,-0.66,-18.82,-0.20,0,,5.367,,,,tenth_pass.rst
 eco_tenth,0e68ecf (stages before the ECO from clean_ninth),ECO routed with the routes kept and sign-off,-1.109,-15.66,-0.160,0,0 (density not checked),5.367,1.726,50.0,99753,tenth_pass.rst
-grt_tenth_base4,d68e1c4 (clean_ninth's tree stage, global route again at four threads),global route,-0.45,-17.70,0.02,0,,5.367,,,,tenth_pass.rst
+grt_tenth_base4,"d68e1c4 (clean_ninth's tree stage, global route again at four threads)",global route,-0.45,-17.70,0.02,0,,5.367,,,,tenth_pass.rst
 grt_tenth_mux,trial on clean_ninth's placement (multiplexer output driven by a buffer),global route,-1.34,-57.89,0.01,0,,5.367,,,,tenth_pass.rst
 eco12,7ba0a0e without its margin (trial on clean_ninth's detailed route; not routed again),ECO sessions (corrected view),0.01,0.00,0.08,,,5.367,,,,eleventh_pass.rst
 eco13,7ba0a0e (trial on clean_ninth's detailed route; not routed again),ECO sessions (corrected view),0.14,0.00,0.08,,,5.367,,,,eleventh_pass.rst
@@ -89,3 +89,10 @@ tree19,gates held during the builder with regions in registers (trial on clean11
 tree20,gates held during the builder (trial on clean11's placement),global route (func probe),-0.68,-27.87,-0.26,0,,5.367,,,,twelfth_pass.rst
 clean12,3724ad0 (one make from an empty build folder; final DEF netlist and GDS identical to clean11's),ECO routed with every net routed again and sign-off,-0.183,-1.557,0.010,0,0 (density not checked),5.367,1.719,49.9,98958,twelfth_pass.rst
 clean13,8644e91 (make grt from an empty build folder; detailed route not yet run),global route (mbist after its hold repair),-1.19,-46.95,-0.11,0,,5.367,,,,twelfth_pass.rst
+clean14,5c8c5c4 (one make from an empty build folder; stopped at global route with overflow; resumed at 7bed3b5 and lost in the ECO's detailed route when its machine was replaced),global route (60 congestion iterations),,,,105 on 46 edges,,5.367,,,,thirteenth_pass.rst
+grt_metal5,7bed3b5 (trial on clean14's clock-tree database: Metal5 adjustment 0.05),global route,,,,0 after 21 iterations,,5.367,,,,thirteenth_pass.rst
+grt_metal2to5,Metal5 at 0.05 and Metal2 to Metal4 eased (trial on clean14's clock-tree database),global route,,,,0 after 14 iterations,,5.367,,,,thirteenth_pass.rst
+ci15,7bed3b5 (.ci/run in a fresh clone with an empty HOME),placement (func and mbist; ideal clocks),0.003,0.000,,,,5.367,,43.5,,thirteenth_pass.rst
+clean15,7bed3b5 (one make from an empty build folder),global route (mbist after its hold repair),-1.39,-105.14,0.00,0,,5.367,,50,,thirteenth_pass.rst
+clean15,7bed3b5 (one make from an empty build folder),detailed route,,,,,0 (0 antenna),5.367,,,,thirteenth_pass.rst
+clean15,7bed3b5 (one make from an empty build folder),ECO (mbist view; func -0.07 ns and TNS -0.43 ns; shift hold +0.08 ns),-0.31,-0.37,0.08,,,5.367,,,,thirteenth_pass.rst

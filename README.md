@@ -22,46 +22,71 @@ on the centreline.
 
 ## State
 
-The design is routed to GDS and the whole `signoff run` has run on it; it is
-**not signed off**. Run `clean12` is one `make signoff
-SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder, with
-the flow of 3724ad0 (`runs/twelfth_pass.rst`). Its sign-off ended:
+The design is routed to GDS and the whole `signoff run` has run on it at
+the RTL and flow of 3724ad0 (run `clean12`); it is **not signed off**, and
+the current RTL has not been through sign-off at all. Since 3724ad0 the
+RTL, constraints and flow changed:
+
+- 5c8c5c4 mends three defects of the resolver and the tracker: the
+  detector now locks only after at least two acquisition reports, so that
+  both halves are swept before tracking starts; acquisition sweeps set the
+  power averages to the new power instead of smoothing stale values into
+  it; and with a low determinant the tracker moves its stronger column
+  instead of keeping W, so that one clean ray no longer holds the basis at
+  (e1, e2). The model, the arithmetic document and the specification state
+  the same rules, and the bench's run `recovery` (c682702) fails on the RTL
+  before 5c8c5c4 and with each of the three mends taken out alone.
+- 5c8c5c4 also makes `shift` time hold at the 108 endpoints of the ingress
+  clock crossing (the head register and the synchronizers' first stages),
+  which a capture cycle clocks from `clk` and which no mode timed before,
+  and makes `make signoff` run the project's own checks on the final
+  database beside `signoff run` and fail when either fails.
+- 9665388 and 8644e91 (twelfth pass) read the ECO's earlier nets on their
+  global routes and put back the clock gates that the tree builder moves
+  more than 100 um; 7bed3b5 keeps 0.05 of Metal5's global-route capacity
+  (the first global route of these changes overflowed on Metal5).
+
+Run `clean15`, one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone
+at 7bed3b5 with an empty build folder, has routed the new design without
+overflow or routing violations (detailed route: 0 violations, 0 antenna
+violations) and reached the ECO's routing session; its final database,
+sign-off and own checks have not run yet (`runs/thirteenth_pass.rst`). So
+every routed, timing, power and sign-off figure in the table below is
+still `clean12`'s, of the RTL and flow before these changes, and the rows
+of `signoff/pending` describe that run. The rows that name `ci15` come from
+`.ci/run` in a fresh clone of 7bed3b5.
+
+`clean12`'s sign-off ended:
 
 `SIGNOFF OPEN modbury_sst (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record`.
 
-It repeats run `clean11` bit for bit (the same final DEF, netlist and GDS),
-so clean11's figures now stand on one run at a single commit. The open
-items each have a row in `signoff/pending`: setup misses by 0.183 ns on 20
-endpoints, 13 of them the `u_basis1` memory's read data, whose clock
-arrives 1.05 ns after its capturing registers'; three outputs exceed their
-capacitance limit on nets that the ECO read on the placement estimate; two
-`clk` port registers sit more than 0.5 ns from their clock's mean, the
-worst (`u_egress.skid_valid_reg`) 0.808 ns before it. The rtl proof failed in the whole run as in every make run
-before, and passes alone on the same build (its `tool:` row). Two of the
-project's own checks fail and have rows too: the clock insertion delay
-(4.405 ns against the specification's 3.0 ns) and tracking power (80.3% of
-acquisition against 80%).
+It repeats run `clean11` bit for bit (the same final DEF, netlist and GDS).
+Its open items each have a row in `signoff/pending`: setup misses by
+0.183 ns on 20 endpoints, 13 of them the `u_basis1` memory's read data,
+whose clock arrives 1.05 ns after its capturing registers'; three outputs
+exceed their capacitance limit on nets that the ECO read on the placement
+estimate; two `clk` port registers sit more than 0.5 ns from their clock's
+mean, the worst (`u_egress.skid_valid_reg`) 0.808 ns before it. The rtl
+proof failed in the whole run as in every make run before, and passes
+alone on the same build (its `tool:` row). Two of the project's own checks
+fail and have rows too: the clock insertion delay (4.405 ns against the
+specification's 3.0 ns) and tracking power (80.3% of acquisition against
+80%).
 
-Figures below are from `clean12` unless a row names another run. The
-commits after 3724ad0 change the flow and have not been through a routed
-run: 9665388 reads the nets of the ECO's earlier sessions on their global
-routes (the capacitance misses), and 8644e91 puts back the clock gates that
-the tree builder moves more than 100 um (the `u_basis1` clock). On trials
-to global route the tree change kept every memory read path met, and on a
-trial of the ECO's later sessions the estimate change removed the
-over-limit output that the global-route estimate shows
-(`runs/twelfth_pass.rst`).
+No ECO or metal-change script or patch stands outside the flow: every
+repair of the layout is a stage of `make` (`flow/eco_hold.tcl`,
+`flow/eco_route.tcl`), so none is kept apart for an earlier layout.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | at most 72 cycles a snapshot | 72 (`FIGURE cycles_per_snapshot 72`) | bench `acquisition`, `clean12` |
 | Idle standard-cell power | at most 15% of acquisition | 11.4% (9.956 of 87.640 mW, windows of three blocks) | `make check-power-ratios`, `clean12` |
 | Tracking standard-cell power | at most 80% of acquisition | 80.3% (70.372 of 87.640 mW, routed netlist, extracted parasitics, zero-delay activity, typical corner, estimate) (**open**) | `make check-power-ratios`, `clean12` |
-| Testbench | every run passes | 15 of 15 items pass | `signoff run`, `clean12` |
-| Mutants | 26 of 30, 14 of 20 in control | passes (2 of 2 items) | `signoff run`, `clean12` |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run`, `clean12` |
+| Testbench | every run passes | 16 of 16 items pass; `tests/bench/run.sh` passes its 12 runs, `recovery` among them | `signoff run --only bench`, `ci15` (7bed3b5) |
+| Mutants | 26 of 30, 14 of 20 in control | passes (2 of 2 items) | `signoff run --only mutants`, `ci15` (7bed3b5) |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run --only coverage`, `ci15` (7bed3b5) |
 | Scan | 8 chains within one flop | 6 x 1,425 and 2 x 1,424; every chain shifts on the final netlist | `make check-scan`, `clean12` |
-| Placed setup, slow corner, `func` and `mbist` | within 5% of the period (WNS no worse than -0.36 ns) | -0.056 ns on 1 endpoint; the same in the clean-clone CI of 1d23f6a | `make place`, `place_sixth`, `place_ci10` |
+| Placed setup, slow corner, `func` and `mbist` | within 5% of the period (WNS no worse than -0.36 ns) | +0.003 ns (ideal clocks) | `make place` in `.ci/run`, `ci15` (7bed3b5) |
 | Setup, slow corner, extracted | no negative slack | -0.183 ns, 20 of 25,383 endpoints, 1.557 ns in all (**open**; -0.473 ns on `clean_seventh`) | `signoff run`, `clean12` |
 | Hold, every mode and corner | no negative slack | met, worst +0.010 ns | `signoff run`, `clean12` |
 | Slew, capacitance, fanout | Liberty and SDC limits | 3 outputs over capacitance (639.3 fF against 600 fF; 317.7 and 315.2 fF against 300 fF) (**open**); slew and fanout met | `signoff run`, `clean12` |
@@ -76,7 +101,7 @@ over-limit output that the global-route estimate shows
 | BIST on the final netlist | every macro passes, a stuck bit sets its own fail bit | passes; the BIST paths miss setup by 0.183 ns at the slow corner (the `u_basis1` read paths) | `make check-bist`, `clean12` |
 | IR drop | 2% at 1.25 times acquisition | passes at 118.64 mW (sign-off's acquisition power, memories included, typical corner, estimate): 0.593% on VDD, 0.602% on VSS | `signoff run`, `clean12` |
 | Current density | technology LEF limits | worst at 77.1% of its limit | `make check-current-density`, `clean12` |
-| Global routing | no overflow | none | `clean12` |
+| Global routing | no overflow | none (also on `clean15`, 7bed3b5) | `clean12`, `clean15` |
 | Detailed routing | no violations | 0 after the ECO's routing | `clean12` |
 | Antenna | no violations | none | `signoff run`, `clean12` |
 | LVS | clean | 13 of 13 items pass (macros as black boxes) | `signoff run`, `clean12` |
@@ -226,6 +251,18 @@ that the tree builder moves more than 100 um, such as the gate above the
 gained 0.15 ns of setup and 17 ns of TNS and kept every memory read path
 met, where five other tree variants each left one below zero.
 
+The thirteenth pass (`runs/thirteenth_pass.rst`) mended the early lock,
+the stale reacquisition and the stuck tracker start, timed capture hold at
+the ingress crossing in `shift`, and made `make signoff` run the own
+checks (5c8c5c4, with the bench's run `recovery` in c682702). Run
+`clean14`, from an empty build folder on that RTL, overflowed at global
+route on Metal5 where the covariance lanes' gather bus enters the tracker;
+7bed3b5 keeps 0.05 of Metal5's capacity, which routed the same database
+without overflow in a trial. `clean14` was then lost with its machine
+during the ECO's routing, and `clean15` runs the whole flow again at
+7bed3b5: global route without overflow, detailed route clean, the ECO's
+`mbist` session at -0.31 ns of setup and +0.08 ns of hold in its view.
+
 The block is flat, so the sign-off's flat timing across a hierarchy does not
 apply to it.
 
@@ -281,7 +318,7 @@ OpenROAD, Verilator, Python 3 with pytest, and the IHP SG13G2 kit in
 | `make grt-trial` | global routing of the placed database before the tree, with the overflow binned by area (`scripts/congestion_map.py`) |
 | `make grt`, `make route`, `make eco`, `make final` | global routing with setup repair and hold repair in both modes on the global routes, antenna diodes and fill; detailed routing with antenna rounds; timing repair on the extracted layout and the layout routed again from its global routes; the final database (from the ECO), DEF and netlist |
 | `make gds`, `make views` | the GDS from the final DEF, and the hand-off views (netlists, abstract LEF, Liberty and SPEF per corner, SDC per mode) |
-| `make signoff` | everything to GDS, then `signoff run signoff/modbury_sst.toml` |
+| `make signoff` | everything to GDS, then `signoff run signoff/modbury_sst.toml` and beside it the project's own checks on the final database (scan, reset and BIST simulations of the final netlist, clock insertion, utilization, clock gating, power ratios and current density); fails when either fails |
 | `make check-gates` | scan shift, four-state reset and BIST simulations of a netlist (`GATES_NETLIST`) |
 | `make integration-facts`, `make ir-summary` | the tables of `doc/integration.rst` from a routed database, and the static drop by rail from the last sign-off run |
 | `make check-physical` | clock insertion (and the port registers' spread, reported), utilization, clock-gate coverage, current density and power ratios of a database (`PHYSICAL_ODB`) |
