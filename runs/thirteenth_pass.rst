@@ -101,6 +101,12 @@ scan, reset, clock-tree, utilization, clock-gate and power-ratio checks on
 the final database beside the sign-off command, then the BIST check (with
 sign-off's ``mbist`` timing) and the current-density check (on sign-off's
 drop reports), and fails when the command or any check fails.
+The recipe was tried with stand-in targets in place of the command and the
+checks (``SIGNOFF=true`` or ``false``, and passing or failing stand-ins for
+each group of checks, the final stages held by ``make -o``): it ended
+``SIGNOFF AND OWN CHECKS PASS`` with exit 0 only when all passed, and
+failed with exit 2 in each of the seven other cases. It has not yet run on
+a final database.
 
 Global routing and Metal5
 -------------------------
@@ -154,3 +160,24 @@ coverage 3 of 3 and mutants 2 of 2 items, placed setup +0.003 ns in
 ``func`` and ``mbist`` with ideal clocks, ``signoff run --early`` 3 passed,
 the placement check passing (8 chains of 1,428 and 1,427 flops, 11,421 scan
 flops) and failing on its planted fault.
+
+Where the run stands
+--------------------
+
+The ECO's routing session, which routes every net again from the guides,
+started from the ECO's database and reached 0 violations after 28
+iterations and about 86 minutes (the first detailed route took about 70
+minutes to its first 0, in 22 iterations); its first antenna check then
+found 102 nets, and the run was stopped in that antenna round, before its
+final database, so ``clean15`` has no final database, GDS,
+sign-off or own-check figures yet. Continued in the same clone (``make
+signoff SIGNOFF_FLAGS=--record``, which begins again at the first stage
+whose database is missing), it still needs the ECO's routing session, the
+final database and the sign-off with the own checks beside it: about four
+and a half hours on this machine. Until then the README's routed and
+sign-off figures are clean12's, of the RTL before 5c8c5c4.
+
+Not yet measured on the new layout, and so neither met nor missed: capture
+hold at the 108 crossing endpoints in sign-off's ``shift`` timing (in the
+ECO's own ``shift`` view, which times them, hold is +0.08 ns at worst), and
+every figure that the own checks in ``make signoff`` give.

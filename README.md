@@ -49,8 +49,9 @@ RTL, constraints and flow changed:
 Run `clean15`, one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone
 at 7bed3b5 with an empty build folder, has routed the new design without
 overflow or routing violations (detailed route: 0 violations, 0 antenna
-violations) and reached the ECO's routing session; its final database,
-sign-off and own checks have not run yet (`runs/thirteenth_pass.rst`). So
+violations) and was stopped in the ECO's routing session, which routes
+every net again; its final database, sign-off and own checks have not run
+yet (`runs/thirteenth_pass.rst`). So
 every routed, timing, power and sign-off figure in the table below is
 still `clean12`'s, of the RTL and flow before these changes, and the rows
 of `signoff/pending` describe that run. The rows that name `ci15` come from
@@ -261,7 +262,8 @@ route on Metal5 where the covariance lanes' gather bus enters the tracker;
 without overflow in a trial. `clean14` was then lost with its machine
 during the ECO's routing, and `clean15` runs the whole flow again at
 7bed3b5: global route without overflow, detailed route clean, the ECO's
-`mbist` session at -0.31 ns of setup and +0.08 ns of hold in its view.
+`mbist` session at -0.31 ns of setup and +0.08 ns of hold in its view. It was
+stopped in the ECO's routing session, before sign-off.
 
 The block is flat, so the sign-off's flat timing across a hierarchy does not
 apply to it.
