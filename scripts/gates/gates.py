@@ -45,17 +45,27 @@ class CheckFailed(Exception):
     pass
 
 
-# Memory order of BIST.fail, from the specification
+# Memory order of BIST.fail, from the interface document
 def memory_order():
+    """The memories in BIST.fail order, from the first "Bit Memory" table
+    after the interface document's first mention of the BIST.fail bits."""
     text = open(SPEC).read()
-    part = text.split("The memory order of the ``BIST.fail`` bits", 1)[1]
+    start = text.find("``BIST.fail`` bits")
+    if start < 0:
+        raise CheckFailed("%s never names the BIST.fail bits" % SPEC)
     order = {}
-    for line in part.splitlines():
+    in_table = False
+    for line in text[start:].splitlines():
+        if not in_table:
+            in_table = re.match(r"^Bit\s+Memory\s*$", line) is not None
+            continue
         match = re.match(r"^(\d+)\s+``([\w/\[\].]+)``\s*$", line)
         if match:
             order[int(match.group(1))] = match.group(2)
         elif order and line.startswith("==="):
             break
+    if not order or sorted(order) != list(range(len(order))):
+        raise CheckFailed("no table of BIST.fail bits 0 to n in %s" % SPEC)
     return [order[k] for k in range(len(order))]
 
 
