@@ -186,12 +186,13 @@ ci: model-test signoff-ci place early check-place check-place-fault
 # Whole sign-off, from the sources to GDS: the sign-off command and the
 # project's own checks on the final database, which fails when either fails.
 # The checks that need no sign-off report run beside the command; the BIST
-# figures and the current density read its reports after it.
+# figures, the current density and the crossing endpoints' capture hold read
+# its reports after it.
 # SIGNOFF_FLAGS passes options such as --record
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR := build/signoff/modbury_sst
 OWN_CHECKS := check-scan check-reset check-clock-tree check-utilization check-clock-gates check-power-ratios
-OWN_REPORT_CHECKS := check-bist check-current-density
+OWN_REPORT_CHECKS := check-bist check-current-density check-capture-hold
 signoff: final $(FLOW_DIR)/final.gds
 	@mkdir -p $(PHYSICAL_DIR)
 	@status=0; \
@@ -200,6 +201,6 @@ signoff: final $(FLOW_DIR)/final.gds
 	  wait $$own || { echo "OWN CHECKS FAIL: $(OWN_CHECKS) (see $(PHYSICAL_DIR)/own_checks.log)"; status=1; }; \
 	  grep -E 'CHECK (PASS|FAIL)|^PASS|^FAIL|Error' $(PHYSICAL_DIR)/own_checks.log || true; \
 	  $(MAKE) --no-print-directory -k $(OWN_REPORT_CHECKS) IR_DIR=$(SIGNOFF_DIR)/ir \
-	    BIST_TIMING=$(SIGNOFF_DIR)/timing/mbist/slow_1p08V_125C || { echo "OWN CHECKS FAIL: $(OWN_REPORT_CHECKS)"; status=1; }; \
+	    CAPTURE_SPEF=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef BIST_TIMING=$(SIGNOFF_DIR)/timing/mbist/slow_1p08V_125C || { echo "OWN CHECKS FAIL: $(OWN_REPORT_CHECKS)"; status=1; }; \
 	  if [ $$status = 0 ]; then echo "SIGNOFF AND OWN CHECKS PASS"; else echo "SIGNOFF OR OWN CHECKS FAIL"; fi; \
 	  exit $$status

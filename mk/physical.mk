@@ -10,7 +10,7 @@ PHYSICAL_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
   check-clock-tree check-clock-tree-fault check-utilization check-utilization-fault \
   check-clock-gates check-clock-gates-fault check-current-density check-current-density-fault \
   check-current-density-case check-power-ratios check-power-ratios-fault check-power-units-fault physical-ir ir-summary integration-facts \
-  integration-signoff integration-signoff-fault
+  integration-signoff integration-signoff-fault check-capture-hold check-capture-hold-fault
 
 # Run a check that must fail, and require its own failure line
 # $(1) command, $(2) text of the expected failure, $(3) the fault in words
@@ -34,6 +34,18 @@ check-clock-tree:
 check-clock-tree-fault:
 	$(call expect_failure,PHYSICAL_ODB=$(PHYSICAL_ODB) PHYSICAL_SPEF=$(PHYSICAL_SPEF) RCX_RULES=$(RCX_RULES) FAULT=slow_tree \
 	  $(PHYSICAL_OPENROAD) scripts/physical/clock_tree.tcl,CLOCK TREE CHECK FAIL: .*insertion,a clock tree of delay cells)
+
+# Hold at the 108 ingress crossing endpoints in shift mode, on sign-off's
+# parasitics of the final database (CAPTURE_SPEF) at the fast corner
+CAPTURE_SPEF ?= build/signoff/modbury_sst/parasitics/fast_1p32V_m40C.spef
+CAPTURE_CORNER ?= fast
+check-capture-hold:
+	PHYSICAL_ODB=$(PHYSICAL_ODB) CAPTURE_SPEF=$(CAPTURE_SPEF) CAPTURE_CORNER=$(CAPTURE_CORNER) \
+	  $(PHYSICAL_OPENROAD) scripts/physical/capture_hold.tcl
+
+check-capture-hold-fault:
+	$(call expect_failure,PHYSICAL_ODB=$(PHYSICAL_ODB) CAPTURE_SPEF=$(CAPTURE_SPEF) CAPTURE_CORNER=$(CAPTURE_CORNER) FAULT=slow_data \
+	  $(PHYSICAL_OPENROAD) scripts/physical/capture_hold.tcl,CAPTURE HOLD CHECK FAIL: .* miss hold,5 ns required into every crossing endpoint)
 
 # Cells and macros over the core
 check-utilization:
