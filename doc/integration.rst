@@ -22,8 +22,8 @@ the handed-off SDC keeps the ``sg13g2_buf_4`` for the block's own timing.
 The physical tables in this guide are generated from the routed database by
 ``make integration-facts``, which writes ``doc/integration_facts.rst``, and
 are written again whenever the routed database changes. The figures that
-are quoted from run ``clean12`` come from its sign-off reports and
-``runs/twelfth_pass.rst``. The bus, bus-clock and reciprocal tables are
+are quoted from run ``clean15`` come from its sign-off reports and
+``runs/thirteenth_pass.rst``. The bus, bus-clock and reciprocal tables are
 generated from the same run's sign-off reports by ``make
 integration-signoff``, which writes ``doc/integration_signoff.rst``. The
 run is not signed off, and the open items are listed in ``README.md``.
@@ -76,14 +76,14 @@ acquisition power. The drop of your grid up to the pins adds to the block's,
 so count it in the chip's supply budget.
 
 ========================================= ================================= ==============
-Result, run ``clean12``                   Value                             Source
+Result, run ``clean15``                   Value                             Source
 ========================================= ================================= ==============
-Static drop on VDD                        0.593% (7.12 mV)                  sign-off ``ir``
-Static drop on VSS                        0.602% (7.22 mV)                  sign-off ``ir``
-Power in acquisition, memories included   118.64 mW at the typical corner   sign-off ``power``
-Standard cells in acquisition             87.640 mW                         ``make check-power-ratios``
-Standard cells in tracking                70.372 mW (80.3%)                 ``make check-power-ratios``
-Standard cells in idle                    9.956 mW (11.4%)                  ``make check-power-ratios``
+Static drop on VDD                        0.58% (7.01 mV)                   sign-off ``ir``
+Static drop on VSS                        0.603% (7.24 mV)                  sign-off ``ir``
+Power in acquisition, memories included   117.45 mW at the typical corner   sign-off ``power``
+Standard cells in acquisition             86.344 mW                         ``make check-power-ratios``
+Standard cells in tracking                69.478 mW (80.5%)                 ``make check-power-ratios``
+Standard cells in idle                    10.037 mW (11.6%)                 ``make check-power-ratios``
 ========================================= ================================= ==============
 
 The drop analysis draws the acquisition power with the memories included.
@@ -107,7 +107,7 @@ tap pins. The abstract LEF blocks every layer that the block occupies over
 its whole outline, so your router sees only TopMetal2 above it. The block's
 SPEF is extracted from the block alone, so TopMetal2 wiring over it is not
 part of the block's timing. The flow inserts no metal fill, and sign-off's
-DRC of run ``clean12`` did not check density, so you must meet the density
+DRC of run ``clean15`` did not check density, so you must meet the density
 rules over the block area at chip level.
 
 The memories stand in two columns against the west and east core edges, and
@@ -146,22 +146,24 @@ to lie within 0.5 ns of the mean (1.2 ns in shift).
 =============== ======== ================================= ==================================
 Clock           Corner   Insertion delay, mean (ns)        Largest port-register offset (ns)
 =============== ======== ================================= ==================================
-``clk``         slow     2.922                             0.808
-``clk``         typical  1.863                             0.531
-``clk``         fast     1.260                             0.370
-``desp_clk``    slow     1.523                             0.322
-``desp_clk``    typical  0.962                             0.198
-``desp_clk``    fast     0.636                             0.130
+``clk``         slow     3.048                             1.062
+``clk``         typical  1.945                             0.705
+``clk``         fast     1.320                             0.493
+``desp_clk``    slow     1.764                             0.711
+``desp_clk``    typical  1.116                             0.481
+``desp_clk``    fast     0.742                             0.365
 =============== ======== ================================= ==================================
 
-The table gives sign-off's figures of run ``clean12`` in ``func``,
-which ``mbist`` repeats. At the slow and typical corners two of the 341
-``clk`` port registers are beyond 0.5 ns, the worst
-``u_egress.skid_valid_reg`` at 0.808 ns before the mean (0.531 ns at
-typical); every ``desp_clk`` port register is within 0.5 ns. The
+The table gives sign-off's figures of run ``clean15`` in ``func``,
+which ``mbist`` repeats. At the slow corner 7 of the 341 ``clk`` port
+registers are beyond 0.5 ns (3 at typical), the worst
+``u_resolver.g_steer[3].u_steer.write_data_launch[62]_reg`` at 1.062 ns
+after the mean (0.705 ns at typical), and 108 of the 792 ``desp_clk`` port
+registers, the worst ``u_ingress.write_pointer[0]_reg`` at 0.711 ns before
+the mean (within 0.5 ns at typical and fast). The
 specification limits the insertion delay to 3.0 ns at the slow corner,
-memories included. The project's clock check reads 4.405 ns at the latest
-register and 3.917 ns at the latest memory of run ``clean12``
+memories included. The project's clock check reads 5.020 ns at the latest
+register and 3.793 ns at the latest memory of run ``clean15``
 (``make check-clock-tree``), so the block does not meet that limit, and you
 have to balance your tree against the means above.
 
@@ -248,7 +250,7 @@ Idle after reset
 
 Out of reset the block is stopped. Every unit's root clock gate is off,
 every memory's ``MEN`` and ``BIST_MEN`` is low and ``m_axis_tvalid`` is 0.
-No control output of the final netlist of run ``clean12`` is unknown after
+No control output of the final netlist of run ``clean15`` is unknown after
 reset (``make check-reset``). The block accepts snapshot beats and drops
 them, executes configuration beats and answers register reads, so snapshot
 beats never stall the stream before the block is started.
@@ -272,8 +274,8 @@ Port                Dir   Use
 
 The eight chains hold every flip-flop of the block. They start and end at
 the south edge beside the scan ports and are balanced to within one
-flip-flop, six of 1,425 and two of 1,424 on the final netlist of run
-``clean12`` (``make check-scan``). Shift at 25 MHz with ``test_mode`` and
+flip-flop, five of 1,428 and three of 1,427 on the final netlist of run
+``clean15`` (``make check-scan``). Shift at 25 MHz with ``test_mode`` and
 ``scan_en`` high. ``test_mode`` puts the ingress write side on ``clk``, so
 one clock shifts every chain, and it hands both resets to their ports.
 Chain 0 begins with the ``desp_clk`` flip-flops, which is why ``scan_in[0]``
@@ -289,8 +291,8 @@ stopped. It runs March C- at speed on ``clk`` through the BIST port of all
 ``STATUS.bist_busy`` is 1. Then read the ``BIST`` register, which holds
 ``done``, ``pass`` and one sticky fail bit per memory (:doc:`interface`).
 BIST overwrites every memory, so load the steering table again before
-``run``. BIST is timed in the ``mbist`` mode at 140 MHz, where run ``clean12`` still misses setup by 0.183 ns at the slow corner, on the ``u_basis1`` memory's read paths. On the final
-netlist of run ``clean12`` every memory passes and a stuck bit sets its
+``run``. BIST is timed in the ``mbist`` mode at 140 MHz, where run ``clean15`` still misses setup by 0.126 ns at the slow corner, on the ``u_basis0`` memory's read paths. On the final
+netlist of run ``clean15`` every memory passes and a stuck bit sets its
 own memory's fail bit (``make check-bist``).
 
 Known risks

@@ -1,5 +1,5 @@
 Thirteenth pass: early lock, stale reacquisition, a stuck tracker start, capture hold at the ingress crossing
-============================================================================================================
+=============================================================================================================
 
 Three defects of the resolver and the tracker, and two gaps in what sign-off
 judged, were mended together (5c8c5c4) and the design laid out once more.
@@ -161,23 +161,139 @@ coverage 3 of 3 and mutants 2 of 2 items, placed setup +0.003 ns in
 the placement check passing (8 chains of 1,428 and 1,427 flops, 11,421 scan
 flops) and failing on its planted fault.
 
-Where the run stands
---------------------
+The ECO's routing session and the rest of the run
+-------------------------------------------------
 
-The ECO's routing session, which routes every net again from the guides,
-started from the ECO's database and reached 0 violations after 28
-iterations and about 86 minutes (the first detailed route took about 70
-minutes to its first 0, in 22 iterations); its first antenna check then
-found 102 nets, and the run was stopped in that antenna round, before its
-final database, so ``clean15`` has no final database, GDS,
-sign-off or own-check figures yet. Continued in the same clone (``make
-signoff SIGNOFF_FLAGS=--record``, which begins again at the first stage
-whose database is missing), it still needs the ECO's routing session, the
-final database and the sign-off with the own checks beside it: about four
-and a half hours on this machine. Until then the README's routed and
-sign-off figures are clean12's, of the RTL before 5c8c5c4.
+The first session on this machine stopped clean15 in the ECO's routing
+session (which routes every net again from the guides), after that routing
+had reached 0 violations in 28 iterations and in its first antenna round.
+The next session found the clone and its build folder as they were. The
+ECO is one ``make`` target that writes its database only at its end, so
+``make signoff`` would have run the ECO's three timing sessions again from
+the start; it was stopped one minute in, and the ECO's routing session was
+run instead with the Makefile's own command for that stage (the same
+script, environment and 12 threads), on the three session databases of the
+first session, and ``make signoff SIGNOFF_FLAGS=--record`` was started after
+it in the same clone, at 7bed3b5 throughout. That first minute wrote over
+the ``mbist`` session's log, so its figures above come from the first
+session's reading of it; the databases were not touched.
 
-Not yet measured on the new layout, and so neither met nor missed: capture
-hold at the 108 crossing endpoints in sign-off's ``shift`` timing (in the
-ECO's own ``shift`` view, which times them, hold is +0.08 ns at worst), and
-every figure that the own checks in ``make signoff`` give.
+The routing session took 8,816 s: 0 violations after its first pass of
+iterations, antenna rounds with 102 nets, then 6, then none; 6,978,700 um of
+wire (Metal2 1,692,389, Metal3 2,536,513, Metal4 1,323,075, Metal5 1,325,034,
+TopMetal1 101,687 um) and 701,051 vias. Final database, picture and GDS
+followed in 44 s: 318,725 standard-cell instances (fill included) and 12
+memories.
+
+Sign-off
+--------
+
+``signoff run`` (1.6d) in ``make signoff`` ended:
+
+``SIGNOFF OPEN modbury_sst (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record``
+
+the same open items as clean12. Its figures, against clean12's:
+
+================================== ================================ ================================
+Figure                             clean12 (3724ad0)                clean15 (7bed3b5)
+================================== ================================ ================================
+Setup, slow, ``func`` and          -0.183 ns, 20 of 25,383          -0.126 ns, 12 of 25,395
+``mbist``                          endpoints, 1.557 ns in all       endpoints, 0.563 ns in all
+Hold, worst of every mode/corner   +0.010 ns                        +0.006 ns (fast, ``func``)
+``shift`` hold, fast               met                              +0.009 ns
+Capacitance over the limit         3 outputs                        1 output, 334.7 fF of 300
+Port registers over 0.5 ns, slow   ``clk`` 2 of 341 (0.808 ns),     ``clk`` 7 of 341 (1.062 ns),
+                                   ``desp_clk`` none (0.322 ns)     ``desp_clk`` 108 of 792 (0.711)
+Clock-pin slew, typical            121.39 ps                        137.79 ps (limit 150)
+Power in acquisition (typical)     118.64 mW                        117.45 mW
+Static drop VDD / VSS              0.593% / 0.602%                  0.58% / 0.603%
+Wire                               6,938,720 um                     6,978,700 um
+================================== ================================ ================================
+
+Setup: 10 endpoints are the ``u_tracker.u_basis0`` memory's read data into
+``read_data[*]_reg`` (worst ``read_data[2]``, -0.126 ns): the memory's
+clock arrives at 3.245 ns and the capturing register's at 2.648 ns, behind
+the gates ``u_tracker.u_cg.u_icg_clone_5`` and ``clone_6``, and the
+memory's access takes 5.46 ns. The other 2 run from
+``u_tracker.data_pointer[4]_reg`` into ``u_basis1.address_launch[2]`` and
+``[3]`` (-0.106 ns). clean12's misses were on ``u_basis1``'s read data; the
+move of the clock gates back to their sinks (8644e91) shortened that
+memory's late clock, and the same kind of read path now binds on
+``u_basis0``.
+
+Capacitance: ``fanout27861/X`` (``sg13g2_buf_1``, net ``net27860``, 8
+loads) reads 334.7 fF at the slow corner and 302.6 fF at typical. The net
+is in the ECO's ``mbist`` session's list, and the later sessions read it on
+its global route (``eco_func_stale.txt``), which 9665388 introduced in
+place of the placement estimate; on clean12 three such nets were over.
+
+Port registers: the late ``clk`` port registers are the steering memories'
+write-data launch registers (``u_resolver.g_steer[3].u_steer``), and the
+early ``desp_clk`` ones the ingress write pointer, against a mean that the
+FIFO entry registers (up to 2.609 ns) pull late.
+
+The rtl item failed in the whole run, as in every make run before (486 of
+11,552 registers and 656 of 3,224 memory inputs unmatched, with the merged
+BIST registers), and ``signoff run --only rtl --out`` a separate folder on
+the same build passed 7 of 7 items in 744 s; that run stands in, and its
+pending row says so. ``--record`` wrote 16 figures to ``runs/signoff.csv``.
+The mutants item passed 2 of 2 with two survivors, 30 of the whole draw
+(``u_tracker.init_busy`` never reset) and 102 of the control draw
+(``block_end && running`` stuck at 1 in the logic of ``g12_im``), the
+faults that ``runs/mutants.rst`` lists as weaknesses no port test can see
+(there as 30 and 103).
+
+The project's own checks
+------------------------
+
+``make signoff`` ran its checks on the final database and failed:
+
+========================== ======================================= ========
+Check                      clean15                                 clean12
+========================== ======================================= ========
+``check-scan``             passes: 8 chains, 5 of 1,428 and 3 of   passes
+                           1,427, 11,421 flops, shifted
+``check-reset``            could not run in ``make signoff``;      passes
+                           passes alone on the same netlist
+                           (d9d0d86): none unknown
+``check-clock-tree``       fails: 5.020 ns at a register, 3.793    4.405,
+                           ns at a memory, limit 3.0               3.917
+``check-utilization``      passes: 50.0% of 52%                    49.9%
+``check-clock-gates``      passes: 97.0%                           97.0%
+``check-power-ratios``     fails: tracking 80.5% of 80%            80.3%,
+                           (69.478 of 86.344 mW), idle 11.6%       11.4%
+``check-bist``             could not run in ``make signoff``;      passes
+                           passes alone (d9d0d86): 12 of 12
+                           pass in 5,145 cycles, a stuck bit in
+                           ``u_basis1`` sets bit 5 alone, no
+                           access while idle
+``check-current-density``  passes: worst 89.7% of its limit        77.1%
+                           (Metal1, VSS)
+========================== ======================================= ========
+
+The reset and BIST checks stopped with a Python ``IndexError`` before they
+simulated anything: ``scripts/gates/gates.py`` found the memory order of
+``BIST.fail`` by splitting the interface document at a sentence that
+12b7c17 reworded. A crash counts as a failure there, and ``make signoff``
+failed. d9d0d86 reads the order from the document's Bit/Memory table and
+stops with the checks' own "could not run" line when the document has no
+such table or a gap in it (tried on two bad inputs). Both checks were then
+run alone on clean15's final netlist (``make check-reset``, ``make
+check-bist`` with sign-off's ``mbist`` timing), in the same clone at
+4b03676, whose flow inputs are those of 7bed3b5 (31 s and 108 s), with
+the results in the table. The BIST check prints sign-off's ``mbist``
+timing beside its result: setup -0.126 ns with 10 of the 1,787 BIST paths
+below zero (the ``u_basis0`` read paths above), hold +0.202 ns.
+The recipe's message after the report checks names the group
+(``OWN CHECKS FAIL: check-bist check-current-density``), not the check that
+failed; the current-density check passed.
+
+Capture hold at the crossing endpoints: sign-off's ``shift`` timing keeps
+their hold check (its effective constraints cut hold to no head-register or
+synchronizer D pin), and its worst ``shift`` hold is +0.009 ns at the fast
+corner. For the figure at the 108 endpoints themselves,
+``scripts/physical/capture_hold.tcl`` (4b03676, ``make
+check-capture-hold``, now part of ``make signoff``) reads the final database
+with sign-off's fast-corner SPEF and ``constraints/shift.sdc``: 108 of 108
+timed, worst +0.172 ns at ``u_ingress.u_sync_acknowledge.stage1_reg/D``.
+Its fault run requires 5 ns into every endpoint and fails (-4.828 ns).

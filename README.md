@@ -10,10 +10,9 @@ powers and split, and the direct-path weights leaves once per block of 64
 snapshots on a 64-bit AXI4-Stream. A 129-bit soft-decision bus crosses the
 block in exactly two cycles.
 
-![Routed layout of run clean12](runs/routed_eleventh.png)
+![Routed layout of run clean15](runs/routed_thirteenth.png)
 
-The picture is the final database of run `clean11`, which run `clean12`
-repeats bit for bit (the same final DEF and GDS), drawn by
+The picture is the final database of run `clean15`, drawn by
 `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`: standard cells
 by unit as their share of the area, the twelve memories named (lane,
 basis, steering and power memories in the west and east columns), the two
@@ -22,57 +21,60 @@ on the centreline.
 
 ## State
 
-The design is routed to GDS and the whole `signoff run` has run on it at
-the RTL and flow of 3724ad0 (run `clean12`); it is **not signed off**, and
-the current RTL has not been through sign-off at all. Since 3724ad0 the
-RTL, constraints and flow changed:
+The design at the RTL and flow of 7bed3b5 is routed to GDS and has been
+through `make signoff`, which runs `signoff run` and the project's own
+checks on the final database (run `clean15`, `runs/thirteenth_pass.rst`).
+It is **not signed off**. Every figure in the table below is `clean15`'s
+unless its row names another run; the records and documents were brought
+to it by the commits after 7bed3b5, of which only d9d0d86 and 4b03676
+touch checks, and none the RTL, constraints or flow stages.
 
-- 5c8c5c4 mends three defects of the resolver and the tracker: the
-  detector now locks only after at least two acquisition reports, so that
-  both halves are swept before tracking starts; acquisition sweeps set the
-  power averages to the new power instead of smoothing stale values into
-  it; and with a low determinant the tracker moves its stronger column
-  instead of keeping W, so that one clean ray no longer holds the basis at
-  (e1, e2). The model, the arithmetic document and the specification state
-  the same rules, and the bench's run `recovery` (c682702) fails on the RTL
-  before 5c8c5c4 and with each of the three mends taken out alone.
-- 5c8c5c4 also makes `shift` time hold at the 108 endpoints of the ingress
-  clock crossing (the head register and the synchronizers' first stages),
-  which a capture cycle clocks from `clk` and which no mode timed before,
-  and makes `make signoff` run the project's own checks on the final
-  database beside `signoff run` and fail when either fails.
-- 9665388 and 8644e91 (twelfth pass) read the ECO's earlier nets on their
-  global routes and put back the clock gates that the tree builder moves
-  more than 100 um; 7bed3b5 keeps 0.05 of Metal5's global-route capacity
-  (the first global route of these changes overflowed on Metal5).
+7bed3b5 holds, against the RTL of release 1.1 (3724ad0):
 
-Run `clean15`, one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone
-at 7bed3b5 with an empty build folder, has routed the new design without
-overflow or routing violations (detailed route: 0 violations, 0 antenna
-violations) and was stopped in the ECO's routing session, which routes
-every net again; its final database, sign-off and own checks have not run
-yet (`runs/thirteenth_pass.rst`). So
-every routed, timing, power and sign-off figure in the table below is
-still `clean12`'s, of the RTL and flow before these changes, and the rows
-of `signoff/pending` describe that run. The rows that name `ci15` come from
-`.ci/run` in a fresh clone of 7bed3b5.
+- the lock-on limit of max(2, `LOCK_ON.count`), so that acquisition sweeps
+  both halves before tracking starts; acquisition sweeps that set the
+  power averages to the new power; and, with a low determinant, a tracker
+  update that moves the stronger column instead of keeping W, so that one
+  clean ray no longer holds the basis at (e1, e2) (5c8c5c4, with the
+  model, `doc/arithmetic.rst` and `doc/specification.rst`; the bench's
+  run `recovery`, c682702, fails on the RTL before 5c8c5c4 and with each
+  mend taken out alone);
+- `shift` timing of hold at the 108 ingress crossing endpoints, which a
+  capture cycle clocks from `clk`, and `make signoff` running the own
+  checks (5c8c5c4);
+- the ECO's earlier nets read on their global routes (9665388), clock gates
+  put back near their sinks (8644e91) and 0.05 of Metal5's global-route
+  capacity (7bed3b5).
 
-`clean12`'s sign-off ended:
+`clean15` is one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone at
+7bed3b5 from an empty build folder, over two sessions: the ECO's routing
+session was run again with the Makefile's own command for that stage after
+the first session stopped in it, and `make signoff` went on from there in
+the same clone. Its sign-off ended:
 
 `SIGNOFF OPEN modbury_sst (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record`.
 
-It repeats run `clean11` bit for bit (the same final DEF, netlist and GDS).
-Its open items each have a row in `signoff/pending`: setup misses by
-0.183 ns on 20 endpoints, 13 of them the `u_basis1` memory's read data,
-whose clock arrives 1.05 ns after its capturing registers'; three outputs
-exceed their capacitance limit on nets that the ECO read on the placement
-estimate; two `clk` port registers sit more than 0.5 ns from their clock's
-mean, the worst (`u_egress.skid_valid_reg`) 0.808 ns before it. The rtl
-proof failed in the whole run as in every make run before, and passes
-alone on the same build (its `tool:` row). Two of the project's own checks
-fail and have rows too: the clock insertion delay (4.405 ns against the
-specification's 3.0 ns) and tracking power (80.3% of acquisition against
-80%).
+Open items, each with a row in `signoff/pending`:
+
+- setup misses by 0.126 ns on 12 endpoints at the slow corner in `func` and
+  `mbist` (0.563 ns in all), 10 of them the `u_basis0` memory's read data,
+  whose clock arrives 0.60 ns after the capturing register's;
+- one output over its capacitance limit, `fanout27861/X` at 334.7 fF
+  against 300 fF, on a net that the ECO made;
+- port registers more than 0.5 ns from their clock's mean: `clk` 7 of 341
+  (worst 1.062 ns late), `desp_clk` 108 of 792 (worst 0.711 ns early);
+- the rtl proof fails in the whole run, as in every make run, and passes 7
+  of 7 items alone on the same build (its `tool:` row);
+- two own checks: clock insertion 5.020 ns against the specification's
+  3.0 ns, and tracking power 80.5% of acquisition against 80%.
+
+`make signoff` also failed because its reset and BIST checks could not run:
+they read the memory order from a sentence of `doc/interface.rst` that
+12b7c17 reworded, and stopped with an `IndexError`. d9d0d86 reads the
+order from the document's table; both checks then ran alone on `clean15`'s
+final netlist and their results are in the table. 4b03676 adds the capture
+hold check of the 108 crossing endpoints to `make signoff`; on `clean15` it
+ran alone, on sign-off's parasitics.
 
 No ECO or metal-change script or patch stands outside the flow: every
 repair of the layout is a stage of `make` (`flow/eco_hold.tcl`,
@@ -80,48 +82,49 @@ repair of the layout is a stage of `make` (`flow/eco_hold.tcl`,
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at most 72 cycles a snapshot | 72 (`FIGURE cycles_per_snapshot 72`) | bench `acquisition`, `clean12` |
-| Idle standard-cell power | at most 15% of acquisition | 11.4% (9.956 of 87.640 mW, windows of three blocks) | `make check-power-ratios`, `clean12` |
-| Tracking standard-cell power | at most 80% of acquisition | 80.3% (70.372 of 87.640 mW, routed netlist, extracted parasitics, zero-delay activity, typical corner, estimate) (**open**) | `make check-power-ratios`, `clean12` |
-| Testbench | every run passes | 16 of 16 items pass; `tests/bench/run.sh` passes its 12 runs, `recovery` among them | `signoff run --only bench`, `ci15` (7bed3b5) |
-| Mutants | 26 of 30, 14 of 20 in control | passes (2 of 2 items) | `signoff run --only mutants`, `ci15` (7bed3b5) |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run --only coverage`, `ci15` (7bed3b5) |
-| Scan | 8 chains within one flop | 6 x 1,425 and 2 x 1,424; every chain shifts on the final netlist | `make check-scan`, `clean12` |
+| Throughput | at most 72 cycles a snapshot | 72 (`FIGURE cycles_per_snapshot 72`) | bench `acquisition` in `signoff run`, `clean15` |
+| Idle standard-cell power | at most 15% of acquisition | 11.6% (10.037 of 86.344 mW, windows of three blocks) | `make check-power-ratios`, `clean15` |
+| Tracking standard-cell power | at most 80% of acquisition | 80.5% (69.478 of 86.344 mW, routed netlist, extracted parasitics, zero-delay activity, typical corner, estimate) (**open**) | `make check-power-ratios`, `clean15` |
+| Testbench | every run passes | 16 of 16 items pass; `tests/bench/run.sh` passes its 12 runs, `recovery` among them | `signoff run`, `clean15` |
+| Mutants | 26 of 30, 14 of 20 in control | passes (2 of 2 items); survivors 30 and 102, the weaknesses listed in `runs/mutants.rst` | `signoff run`, `clean15` |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run`, `clean15` |
+| Scan | 8 chains within one flop | 5 x 1,428 and 3 x 1,427 (11,421 flops); every chain shifts on the final netlist | `make check-scan`, `clean15` |
 | Placed setup, slow corner, `func` and `mbist` | within 5% of the period (WNS no worse than -0.36 ns) | +0.003 ns (ideal clocks) | `make place` in `.ci/run`, `ci15` (7bed3b5) |
-| Setup, slow corner, extracted | no negative slack | -0.183 ns, 20 of 25,383 endpoints, 1.557 ns in all (**open**; -0.473 ns on `clean_seventh`) | `signoff run`, `clean12` |
-| Hold, every mode and corner | no negative slack | met, worst +0.010 ns | `signoff run`, `clean12` |
-| Slew, capacitance, fanout | Liberty and SDC limits | 3 outputs over capacitance (639.3 fF against 600 fF; 317.7 and 315.2 fF against 300 fF) (**open**); slew and fanout met | `signoff run`, `clean12` |
-| Clock-pin slew at typical | at most 150 ps | 121.39 ps, worst of 11,398 pins | `signoff run`, `clean12` |
-| Skew at port registers | within 500 ps of the mean (sign-off's bar, which the specification takes) | `clk` 2 of 341, worst 0.808 ns; `desp_clk` 0 of 792 (0.322 ns); `shift` 1.089 ns of 1.2 (**open**) | `signoff run`, `clean12` |
-| Clock insertion, slow corner, extracted | at most 3.0 ns, macros included | 4.405 ns at a register, 3.917 ns at a memory (**open**) | `make check-clock-tree`, `clean12` |
-| Utilization of cells and macros | 52% | 49.9% of the fixed core | `make check-utilization`, `clean12` |
-| Outline | die at most 5,440,000 um2 | 2,750.40 x 1,973.16 um, 5,426,979 um2 | `flow/settings.tcl`, `clean12` |
-| Clock gating | at least 90% of flip-flops | 97.0% | `make check-clock-gates`, `clean12` |
-| Placed instances | about 32,000 (plan, corrected in the specification) | 98,958 final without fill cells (macros and antenna diodes in) | `make check-utilization`, `clean12` |
-| Control outputs known after reset | none unknown | none unknown on the final netlist | `make check-reset`, `clean12` |
-| BIST on the final netlist | every macro passes, a stuck bit sets its own fail bit | passes; the BIST paths miss setup by 0.183 ns at the slow corner (the `u_basis1` read paths) | `make check-bist`, `clean12` |
-| IR drop | 2% at 1.25 times acquisition | passes at 118.64 mW (sign-off's acquisition power, memories included, typical corner, estimate): 0.593% on VDD, 0.602% on VSS | `signoff run`, `clean12` |
-| Current density | technology LEF limits | worst at 77.1% of its limit | `make check-current-density`, `clean12` |
-| Global routing | no overflow | none (also on `clean15`, 7bed3b5) | `clean12`, `clean15` |
-| Detailed routing | no violations | 0 after the ECO's routing | `clean12` |
-| Antenna | no violations | none | `signoff run`, `clean12` |
-| LVS | clean | 13 of 13 items pass (macros as black boxes) | `signoff run`, `clean12` |
-| Parasitics | every loaded net annotated | passes | `signoff run`, `clean12` |
-| Netlist against the RTL (`signoff` `rtl`) | proved | failed in the make run (485 registers and 650 memory inputs unmatched); 7 of 7 items pass alone on the same build (533 s) | `signoff run`, `clean12` |
-| DRC | clean | 3 of 3 items pass, macros as black boxes; density not checked | `signoff run`, `clean12` |
+| Setup, slow corner, extracted | no negative slack | -0.126 ns, 12 of 25,395 endpoints, 0.563 ns in all (**open**; -0.183 ns on `clean12`) | `signoff run`, `clean15` |
+| Hold, every mode and corner | no negative slack | met, worst +0.006 ns (fast, `func` and `mbist`); `shift` +0.009 ns | `signoff run`, `clean15` |
+| Capture hold at the 108 ingress crossing endpoints | no negative slack | met, worst +0.172 ns at the fast corner, 108 of 108 timed | `make check-capture-hold` on sign-off's SPEF, `clean15` |
+| Slew, capacitance, fanout | Liberty and SDC limits | 1 output over capacitance (334.7 fF against 300 fF at slow, 302.6 at typical) (**open**); slew and fanout met | `signoff run`, `clean15` |
+| Clock-pin slew at typical | at most 150 ps | 137.79 ps, worst of 11,421 pins | `signoff run`, `clean15` |
+| Skew at port registers | within 500 ps of the mean (sign-off's bar, which the specification takes) | `clk` 7 of 341, worst 1.062 ns; `desp_clk` 108 of 792, worst 0.711 ns; `shift` 1.067 ns of 1.2 (**open**) | `signoff run`, `clean15` |
+| Clock insertion, slow corner, extracted | at most 3.0 ns, macros included | 5.020 ns at a register, 3.793 ns at a memory (**open**) | `make check-clock-tree`, `clean15` |
+| Utilization of cells and macros | 52% | 50.0% of the fixed core | `make check-utilization`, `clean15` |
+| Outline | die at most 5,440,000 um2 | 2,750.40 x 1,973.16 um, 5,426,979 um2 | `flow/settings.tcl`, `clean15` |
+| Clock gating | at least 90% of flip-flops | 97.0% | `make check-clock-gates`, `clean15` |
+| Placed instances | about 32,000 (plan, corrected in the specification) | 99,481 final without fill cells (macros and antenna diodes in) | `make check-utilization`, `clean15` |
+| Control outputs known after reset | none unknown | none unknown on the final netlist | `make check-reset` alone after `make signoff`, `clean15` (d9d0d86) |
+| BIST on the final netlist | every macro passes, a stuck bit sets its own fail bit | passes: all 12 memories pass in 5,145 cycles, a stuck bit in `u_basis1` sets bit 5 alone, no memory is accessed while idle; the BIST paths miss setup by 0.126 ns at the slow corner (the `u_basis0` read paths) | `make check-bist` alone after `make signoff`, `clean15` (d9d0d86) |
+| IR drop | 2% at 1.25 times acquisition | passes at 117.45 mW (sign-off's acquisition power, memories included, typical corner, estimate): 0.58% on VDD, 0.603% on VSS (0.731% and 0.754% at 1.25 times) | `signoff run`, `clean15` |
+| Current density | technology LEF limits | worst at 89.7% of its limit (Metal1, VSS) | `make check-current-density`, `clean15` |
+| Global routing | no overflow | none | `clean15` |
+| Detailed routing | no violations | 0 after the ECO's routing | `clean15` |
+| Antenna | no violations | none | `signoff run`, `clean15` |
+| LVS | clean | 13 of 13 items pass (macros as black boxes) | `signoff run`, `clean15` |
+| Parasitics | every loaded net annotated | passes | `signoff run`, `clean15` |
+| Netlist against the RTL (`signoff` `rtl`) | proved | failed in the make run (486 registers and 656 memory inputs unmatched); 7 of 7 items pass alone on the same build (744 s) | `signoff run`, `clean15` |
+| DRC | clean | 3 of 3 items pass, macros as black boxes; density not checked | `signoff run`, `clean15` |
 
 The project's clock check read 3.225 ns on `eco_sixth` because it never
 loaded its extraction into the timer; corrected, it reads 5.683 ns there
 (13ab98a). The outline is fixed in `flow/settings.tcl` (core 2,740.80 x
 1,958.04 um) from the figures of the RTL freeze, so the tap points that
 `signoff/modbury_sst.toml` holds stay put. The run records in `runs/` give
-the details (`runs/twelfth_pass.rst` for this pass, then the earlier
+the details (`runs/thirteenth_pass.rst` for this pass, then the earlier
 passes), `runs/runs.csv` the table of runs, and `runs/signoff.csv` the
-figures that `signoff run --record` wrote for `clean12`.
+figures that `signoff run --record` wrote for `clean15`.
 
-Open, in order: setup (-0.183 ns, the `u_basis1` memory's clock against its
-capturing registers'), the three capacitances, clock insertion (4.405 ns),
-tracking power (80.3%) and two port registers.
+Open, in order: setup (-0.126 ns, the `u_basis0` memory's clock against its
+capturing register's), port-register skew on both clocks, clock insertion
+(5.020 ns), tracking power (80.5%) and one capacitance.
 
 The seventh pass (`runs/seventh_pass.rst`) made run `clean_seventh`, one
 `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty
@@ -260,10 +263,11 @@ checks (5c8c5c4, with the bench's run `recovery` in c682702). Run
 route on Metal5 where the covariance lanes' gather bus enters the tracker;
 7bed3b5 keeps 0.05 of Metal5's capacity, which routed the same database
 without overflow in a trial. `clean14` was then lost with its machine
-during the ECO's routing, and `clean15` runs the whole flow again at
-7bed3b5: global route without overflow, detailed route clean, the ECO's
-`mbist` session at -0.31 ns of setup and +0.08 ns of hold in its view. It was
-stopped in the ECO's routing session, before sign-off.
+during the ECO's routing, and `clean15` ran the whole flow and sign-off at
+7bed3b5 (above): setup -0.126 ns against clean12's -0.183, one capacitance
+over against three, hold met, and more port-register skew (`desp_clk` now
+over as well) and clock insertion (5.020 ns against 4.405). Its routed
+picture is `runs/routed_thirteenth.png`.
 
 The block is flat, so the sign-off's flat timing across a hierarchy does not
 apply to it.
@@ -273,7 +277,7 @@ apply to it.
 Release 1.1 is commit 3724ad0, the flow and RTL of run `clean12`, which
 replaces release 1.0 (48dc740, run `clean_seventh`). It is **not signed
 off**: `make signoff` from a clean clone at that commit gave
-`SIGNOFF OPEN modbury_sst (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record` (above). The release run
+`SIGNOFF OPEN modbury_sst (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record` (`runs/twelfth_pass.rst`). The release run
 (`signoff run signoff/modbury_sst.toml --release`) was not made for 1.1:
 its bars fail every open item, and four are open. The pending rows at the
 release:
@@ -320,7 +324,7 @@ OpenROAD, Verilator, Python 3 with pytest, and the IHP SG13G2 kit in
 | `make grt-trial` | global routing of the placed database before the tree, with the overflow binned by area (`scripts/congestion_map.py`) |
 | `make grt`, `make route`, `make eco`, `make final` | global routing with setup repair and hold repair in both modes on the global routes, antenna diodes and fill; detailed routing with antenna rounds; timing repair on the extracted layout and the layout routed again from its global routes; the final database (from the ECO), DEF and netlist |
 | `make gds`, `make views` | the GDS from the final DEF, and the hand-off views (netlists, abstract LEF, Liberty and SPEF per corner, SDC per mode) |
-| `make signoff` | everything to GDS, then `signoff run signoff/modbury_sst.toml` and beside it the project's own checks on the final database (scan, reset and BIST simulations of the final netlist, clock insertion, utilization, clock gating, power ratios and current density); fails when either fails |
+| `make signoff` | everything to GDS, then `signoff run signoff/modbury_sst.toml` and beside it the project's own checks on the final database (scan, reset and BIST simulations of the final netlist, clock insertion, utilization, clock gating, power ratios, current density and capture hold at the ingress crossing endpoints); fails when either fails |
 | `make check-gates` | scan shift, four-state reset and BIST simulations of a netlist (`GATES_NETLIST`) |
 | `make integration-facts`, `make ir-summary` | the tables of `doc/integration.rst` from a routed database, and the static drop by rail from the last sign-off run |
 | `make check-physical` | clock insertion (and the port registers' spread, reported), utilization, clock-gate coverage, current density and power ratios of a database (`PHYSICAL_ODB`) |
