@@ -297,3 +297,16 @@ check-capture-hold``, now part of ``make signoff``) reads the final database
 with sign-off's fast-corner SPEF and ``constraints/shift.sdc``: 108 of 108
 timed, worst +0.172 ns at ``u_ingress.u_sync_acknowledge.stage1_reg/D``.
 Its fault run requires 5 ns into every endpoint and fails (-4.828 ns).
+
+CI after the run
+----------------
+
+``.ci/run`` in a fresh clone of 4b03676 with an empty ``HOME`` passed
+(``ci16``, exit 0, about 34 minutes beside the gate checks): model tests
+16 of 16, design 14 of 14, coverage 3 of 3, bench 16 of 16 and mutants 2
+of 2 items (its draw left one survivor, 111 of the control draw, the
+settle-wait fault that ``runs/mutants.rst`` lists), placed setup +0.003 ns
+in ``func`` and ``mbist`` with ideal clocks, ``signoff run --early`` 3
+passed, and the placement check passing (8 chains of 1,428 and 1,427
+flops) and failing on its flipped macro. The commit after it changes
+records and documents only.

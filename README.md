@@ -89,7 +89,7 @@ repair of the layout is a stage of `make` (`flow/eco_hold.tcl`,
 | Mutants | 26 of 30, 14 of 20 in control | passes (2 of 2 items); survivors 30 and 102, the weaknesses listed in `runs/mutants.rst` | `signoff run`, `clean15` |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run`, `clean15` |
 | Scan | 8 chains within one flop | 5 x 1,428 and 3 x 1,427 (11,421 flops); every chain shifts on the final netlist | `make check-scan`, `clean15` |
-| Placed setup, slow corner, `func` and `mbist` | within 5% of the period (WNS no worse than -0.36 ns) | +0.003 ns (ideal clocks) | `make place` in `.ci/run`, `ci15` (7bed3b5) |
+| Placed setup, slow corner, `func` and `mbist` | within 5% of the period (WNS no worse than -0.36 ns) | +0.003 ns (ideal clocks) | `make place` in `.ci/run`, `ci16` (4b03676; `ci15` at 7bed3b5 the same) |
 | Setup, slow corner, extracted | no negative slack | -0.126 ns, 12 of 25,395 endpoints, 0.563 ns in all (**open**; -0.183 ns on `clean12`) | `signoff run`, `clean15` |
 | Hold, every mode and corner | no negative slack | met, worst +0.006 ns (fast, `func` and `mbist`); `shift` +0.009 ns | `signoff run`, `clean15` |
 | Capture hold at the 108 ingress crossing endpoints | no negative slack | met, worst +0.172 ns at the fast corner, 108 of 108 timed | `make check-capture-hold` on sign-off's SPEF, `clean15` |
