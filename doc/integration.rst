@@ -336,16 +336,16 @@ The tracker's reciprocal feeding its own update
 The new basis is C_b inverse(G_b), so the reciprocal of det G_b has to be
 ready in the same block before the basis can be formed and published at the
 next block boundary, and each update starts from the last one's C, G and
-basis. The update runs as a sequence of registered stages. The reduction of
-G and the floor test come first, then the reciprocal on its own multiplier
-(a 32-entry seed and two Newton-Raphson steps), and last the new basis. No
-path needs more than one cycle, and the constraints hold no multicycle path.
-When det G is at or below the floor, the reciprocal is skipped, the basis is
-kept and ``STATUS.det_low`` is set. When the update has not finished at the block
-boundary, nothing is published and ``STATUS.late`` is set. The tracker's
-unit test finishes the update in slot 36 to 38 of 64. Both flags also
-appear in every report, so you can watch them in operation. Sign-off's
-slacks on the reciprocal's paths:
+basis. The update runs as a sequence of registered stages. The reduction of G
+and the floor test come first, then the reciprocal on its own multiplier (a
+32-entry seed and two Newton-Raphson steps), and last the new basis. No path
+needs more than one cycle, and the constraints hold no multicycle path. When
+det G is at or below the floor, ``STATUS.det_low`` is set and the update
+follows the low-determinant rule of the specification. When the update has not
+finished at the block boundary, nothing is published and ``STATUS.late`` is
+set. The tracker's unit test finishes the update in slot 36 to 38 of 64. Both
+flags also appear in every report, so you can watch them in operation.
+Sign-off's slacks on the reciprocal's paths:
 
 .. include:: integration_signoff.rst
    :start-after: .. begin reciprocal

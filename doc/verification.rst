@@ -41,7 +41,8 @@ makes the steering tables, the two-ray snapshots and the configuration beats.
 ``tests/model`` holds 16 pytest tests. ``test_units.py`` checks the
 covariance against a direct complex sum, the reciprocal's accuracy over every
 operand, the tracker's convergence on two rays, the block exponent after a
-drop in level, the basis kept when the determinant is low, the weights
+drop in level, the low-determinant update (a zero G keeps the basis, a
+rank-one G moves the stronger column), the weights
 against the direct ray (R6), the path powers and the lock detector.
 ``test_transactions.py`` checks register reset values and access rules, the
 rules for ``run``, BIST and steering writes, snapshots discarded while
