@@ -149,10 +149,11 @@ Power averages, with ``af`` and ``as`` the fast and slow shifts:
     Pf(b) = Pf(b) + ((P - Pf(b)) >>> af)
     Ps(b) = Ps(b) + ((P - Ps(b)) >>> as)
 
-Both start at 0 after initialization. An acquisition sweep sets both averages
-of every bin that it sweeps to P (the rule above with af = as = 0), so that
-after a loss of lock no bin keeps a value from an earlier basis. Tracking
-sweeps follow the rule above.
+Both start at 0 after initialization. A sweep sets both averages of a bin to
+P (the rule above with af = as = 0) when it is an acquisition sweep or when
+the previous sweep did not cover the bin, so that no bin is ranked by a value
+from an earlier basis; a tracking sweep smooths the averages of the bins that
+the previous sweep covered.
 
 Sweeps. In acquisition the resolver sweeps bins 0 to 127 (the direct half) in
 one block and bins 128 to 255 (the mirrored half) in the next, starting with

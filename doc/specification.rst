@@ -184,17 +184,20 @@ memory, so a bin takes 34 cycles.
 In acquisition the resolver sweeps bins 0 to 127 in one block and 128 to 255
 in the next, and sets both averages of each bin to the new power, so that a
 reacquisition after a loss of lock ranks the bins by the current basis. Once
-locked it sweeps a 16-bin window around each peak every block, and the
-averages smooth. The fast average picks the peaks. The projected power of a steering
-vector measures how well it lies in the subspace, not how strong its ray is,
-and both rays lie in a two-dimensional subspace. The resolver therefore
-solves for the ray powers as the diagonal of B^-1 G B^-H, where B holds the
-projections of the two peak bins and G is published with the basis, smooths
-them, and reports them with their split. The slow average at the direct peak
-drives the lock detector, which locks after two reports at the least, so that
-both halves have been swept before tracking starts. Last, the direct-path weights are formed as
-conj(p1) w1 + conj(p2) w2, the projection of the direct steering vector onto
-the subspace, which keeps the direct ray in the array output.
+locked it sweeps a 16-bin window around each peak every block. The averages of
+the bins that the previous sweep covered smooth, and a bin that it did not
+cover, as the window moves or at the first tracking sweep, starts again from
+the new power. The fast average picks the peaks. The projected power of a
+steering vector measures how well it lies in the subspace, not how strong its
+ray is, and both rays lie in a two-dimensional subspace. The resolver
+therefore solves for the ray powers as the diagonal of B^-1 G B^-H, where B
+holds the projections of the two peak bins and G is published with the basis,
+smooths them, and reports them with their split. The slow average at the
+direct peak drives the lock detector, which locks after two reports at the
+least, so that both halves have been swept before tracking starts. Last, the
+direct-path weights are formed as conj(p1) w1 + conj(p2) w2, the projection of
+the direct steering vector onto the subspace, which keeps the direct ray in
+the array output.
 
 An acquisition block uses 128 x 34 cycles for the sweep and about 250 for the
 re-projection of the two peaks, the solve, the weights and the report, within

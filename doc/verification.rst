@@ -136,8 +136,10 @@ tracking      case ``tracking`` (lock after two reports), then case        repor
               ``LOCK_OFF`` count of 0, and beta 0xFFFF over a drop of      and no other, ``STATUS.late`` clear
               30 dB in level
 recovery      cases ``early_lock`` (``LOCK_ON`` count 1, then 0),          reports equal to the model, ``STATUS`` and ``BLOCKS`` after
-              ``reacquire`` (rays moved, one forced loss of lock) and      the last two cases, ``det_low`` clear in the last report of
-              ``single_ray`` (one ray, 50 dB over the noise)               ``single_ray``
+              ``reacquire`` (rays moved, one forced loss of lock),         the last three cases, ``det_low`` clear in the last report
+              ``single_ray`` (one ray, 50 dB over the noise) and           of ``single_ray``
+              ``moving_ray`` (direct ray moving one bin every second
+              block)
 idle          ``run`` with no snapshots, quiet bus, then case ``corners``  no egress and ``tready`` high while idle; reports of
                                                                            ``corners`` equal to the model
 config        a write in the first cycle after reset, every register,      reset values, write masks, read-back, 13 bad packets         R5
@@ -219,6 +221,10 @@ early_lock     line-array table, rays at bins 57 and 217 with a random phase in 
 reacquire      rays at bins 46 and 163 for 10 blocks, then at 113 and 191, one loss    recovery
                of lock forced by ``LOCK_OFF`` in block 22
 single_ray     one ray at bin 75, 1,400 ADC units over noise of 1, 14 blocks           recovery
+moving_ray     line-array table, random phases, beta 0x8000; a direct ray from bin 36  recovery
+               moving up one bin every second block from block 4 and a mirrored ray
+               at 186, 22 blocks with ``LOCK_ON`` count 2; then a direct ray from
+               bin 88 moving down and a mirrored ray at 163, 14 blocks with count 0
 ============== ======================================================================= =============
 
 The generator also checks that each case reaches what it is meant to reach,
@@ -230,9 +236,11 @@ no reduction shift, a split of 0/0, a direct power below 1 with h11 > 0, a
 split at 65535 with Sm = 0, and a path power division that saturates on its
 first quotient bit. ``early_lock`` must stay unlocked after the first report
 of each run and lock after the second, ``reacquire`` must lose lock exactly
-once and name the rays' new bins in every report from the next lock on, and
+once and name the rays' new bins in every report from the next lock on,
 ``single_ray`` must have an update with a low determinant, a basis that leaves
-(e1, e2) and the ray's bin as direct peak from the third report on.
+(e1, e2) and the ray's bin as direct peak from the third report on, and every
+tracking report of ``moving_ray`` must name a direct bin within 4 bins of the
+ray's bin in the block before the sweep.
 
 Mutants
 -------

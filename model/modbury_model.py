@@ -600,6 +600,7 @@ class Modbury:
         self.locked = False
         self.lock_count = 0
         self.acquire_mirrored = False
+        self.covered = set()
         self.report_number = 0
         self.block = []
 
@@ -666,12 +667,14 @@ class Modbury:
         if not tracking:
             self.acquire_mirrored = not self.acquire_mirrored
 
-        # update the power averages
-        # acquisition restarts both averages of every bin it sweeps
+        # update the power averages: a bin that the previous sweep did not
+        # cover restarts both averages, and acquisition restarts every bin
         for b in direct + mirrored:
             P = project(self.table[b], W)[2]
-            self.fast[b] = smooth(self.fast[b], P, self.active_fast if tracking else 0)
-            self.slow[b] = smooth(self.slow[b], P, self.active_slow if tracking else 0)
+            smoothed = tracking and b in self.covered
+            self.fast[b] = smooth(self.fast[b], P, self.active_fast if smoothed else 0)
+            self.slow[b] = smooth(self.slow[b], P, self.active_slow if smoothed else 0)
+        self.covered = set(direct + mirrored)
 
         # find the peaks
         if direct:

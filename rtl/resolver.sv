@@ -167,6 +167,16 @@ module resolver
   logic         sweep_det_low;
   logic         sweep_late;
   logic [7:0]   exponent;
+  logic [7:0]   sweep_start_d;
+  logic [7:0]   sweep_start_m;
+
+  // Bins that the previous sweep covered: its kind, its half in acquisition
+  // and its windows in tracking
+  logic         cover_tracking;
+  logic         cover_mirrored;
+  logic [7:0]   cover_start_d;
+  logic [7:0]   cover_start_m;
+  logic         bin_fresh;
 
   // State kept between reports
   logic [7:0]   peak_d;
@@ -412,6 +422,31 @@ module resolver
       sweep_det_low <= det_low;
       sweep_late <= late_seen;
       exponent <= basis_exponent;
+      sweep_start_d <= start_d;
+      sweep_start_m <= start_m;
+    end
+  end
+
+  // Record the bins of each sweep as it ends, for the next one. A sweep
+  // that stops early is followed by initialization, which starts with an
+  // acquisition sweep.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cover_tracking <= 1'b0;
+      cover_mirrored <= 1'b0;
+    end else if (init_request) begin
+      cover_tracking <= 1'b0;
+      cover_mirrored <= 1'b0;
+    end else if (start_reproject) begin
+      cover_tracking <= sweep_tracking;
+      cover_mirrored <= sweep_mirrored;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (start_reproject) begin
+      cover_start_d <= sweep_start_d;
+      cover_start_m <= sweep_start_m;
     end
   end
 
@@ -1058,6 +1093,23 @@ module resolver
     end
   end
 
+  // A bin of a tracking sweep that the previous sweep did not cover restarts
+  // both averages, as acquisition does. The flag is set one step before the
+  // bin's first average update.
+  always_ff @(posedge gated_clk) begin
+    for (int j = 0; j < MACS; j++) begin
+      if (backend_active && backend_step == 5'(6 * j + 6)) begin
+        logic [7:0] bin;
+        logic [7:0] offset;
+        logic       covered;
+        bin = group_base + 8'(j);
+        offset = bin - (group_half ? cover_start_m : cover_start_d);
+        covered = cover_tracking ? offset < 8'd16 : group_half == cover_mirrored;
+        bin_fresh <= !sweep_tracking || !covered;
+      end
+    end
+  end
+
   // Smooth each path power as its division ends, then sum them for the split
   always_comb begin
     smooth_valid = 1'b0;
@@ -1066,16 +1118,16 @@ module resolver
     smooth_average = fast_read_data;
     smooth_shift = fast_shift;
     if (state == SWEEP) begin
-      // Acquisition restarts both averages with a shift of 0
+      // A fresh bin restarts both averages with a shift of 0
       for (int j = 0; j < MACS; j++) begin
         if (backend_active && backend_step == 5'(6 * j + 7)) begin
           smooth_valid = 1'b1;
-          if (!sweep_tracking) smooth_shift = 4'd0;
+          if (bin_fresh) smooth_shift = 4'd0;
         end
         if (backend_active && backend_step == 5'(6 * j + 8)) begin
           smooth_valid = 1'b1;
           smooth_average = slow_read_data;
-          smooth_shift = sweep_tracking ? slow_shift : 4'd0;
+          smooth_shift = bin_fresh ? 4'd0 : slow_shift;
         end
       end
     end else if (sum_request) begin

@@ -942,10 +942,11 @@ module modbury_sst_tb;
   endtask
 
   // Test recovery: lock-on only after both halves are swept, reacquisition
-  // after a loss of lock at the rays' new bins, and a single clean ray that
-  // moves the basis off its start
+  // after a loss of lock at the rays' new bins, a single clean ray that
+  // moves the basis off its start, and tracking windows that follow a moving
+  // ray
   task automatic test_recovery();
-    watchdog_ns = 3.0e6;
+    watchdog_ns = 4.5e6;
     start_up(1'b0);
     repeat (64) @(negedge clk);
     run_case("early_lock");
@@ -959,6 +960,10 @@ module modbury_sst_tb;
     run_case("single_ray");
     check_after_stream(case_blocks);
     if (last_report_flags[3] !== 1'b0) fail("det_low set in the last single-ray report");
+
+    write_register(REG_CONTROL, 64'h0);
+    run_case("moving_ray");
+    check_after_stream(case_blocks);
   endtask
 
   // Test idle: running, no snapshots, quiet bus, then silent and faint

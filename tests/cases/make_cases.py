@@ -537,8 +537,51 @@ def single_ray():
     return case
 
 
+def moving_bin(start, step, block):
+    # A ray that moves by step bins every second block from block 4
+    return start + step * max(0, block // 2 - 1)
+
+
+def moving_ray():
+    # The direct ray moves up from bin 36 with a lock-on count of 2, then down
+    # from bin 88 with a count of 0, so that each tracking window moves onto
+    # bins that the previous sweep did not cover. A sweep at the end of block k
+    # uses the basis of the update on block k - 1, and its direct peak must lie
+    # within 4 bins of where the ray was in that block.
+    rng = sc.Lcg(53)
+    scenes = ((36, 1, 186, 2, 22), (88, -1, 163, 0, 14))
+    case = Case("moving_ray")
+    case.steering(line_table())
+    for address, value in ((mm.REG_BETA, 0x8000), (mm.REG_FLOOR, mm.FLOOR_RESET),
+                           (mm.REG_SMOOTH, mm.SMOOTH_RESET),
+                           (mm.REG_LOCK_OFF, mm.LOCK_OFF_RESET)):
+        case.write(address, value)
+    runs = []
+    for number, (start, step, mirror, count, blocks) in enumerate(scenes):
+        case.write(mm.REG_LOCK_ON, (count << 32) | (mm.LOCK_ON_RESET & 0xFFFF_FFFF))
+        case.run()
+        first = len(case.reports())
+        for block in range(blocks + 1):
+            rays = [(moving_bin(start, step, block), 1000.0), (mirror, 500.0)]
+            case.snapshots(random_phase_snapshots(rng, rays, 10, BLOCK if block < blocks else 32))
+        if number < len(scenes) - 1:
+            case.stop()
+        runs.append(case.reports()[first:])
+    case.finish()
+    for reports, (start, step, mirror, _, blocks) in zip(runs, scenes):
+        tracked = [r for r in reports if r["tracking"]]
+        check(len(tracked) >= blocks - 6, "moving_ray: too few tracking reports in a scene")
+        check(all(abs(r["peak_d"] - moving_bin(start, step, r["block"] - 1)) <= 4
+                  for r in tracked),
+              "moving_ray: a tracking report names a direct bin away from the ray")
+        check(all(near(r["peak_m"], mirror) for r in tracked),
+              "moving_ray: a tracking report names a mirrored bin away from the ray")
+        check(reports[-1]["locked"], "moving_ray: a scene ends unlocked")
+    return case
+
+
 CASES = [acquisition, tracking, modes, reload, backpressure, stream, restart, stationary,
-         edges, corners, early_lock, reacquire, single_ray]
+         edges, corners, early_lock, reacquire, single_ray, moving_ray]
 
 
 def main():
