@@ -195,12 +195,17 @@ OWN_CHECKS := check-scan check-reset check-clock-tree check-utilization check-cl
 OWN_REPORT_CHECKS := check-bist check-current-density check-capture-hold
 signoff: final $(FLOW_DIR)/final.gds
 	@mkdir -p $(PHYSICAL_DIR)
-	@status=0; \
-	  $(MAKE) --no-print-directory -k $(OWN_CHECKS) > $(PHYSICAL_DIR)/own_checks.log 2>&1 & own=$$!; \
+	@status=0; failed=$(PHYSICAL_DIR)/own_checks.failed; rm -f $$failed; \
+	  ( for check in $(OWN_CHECKS); do echo "== $$check"; \
+	      $(MAKE) --no-print-directory $$check || echo $$check >> $$failed; done ) \
+	    > $(PHYSICAL_DIR)/own_checks.log 2>&1 & own=$$!; \
 	  $(SIGNOFF) run signoff/modbury_sst.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	  wait $$own || { echo "OWN CHECKS FAIL: $(OWN_CHECKS) (see $(PHYSICAL_DIR)/own_checks.log)"; status=1; }; \
-	  grep -E 'CHECK (PASS|FAIL)|^PASS|^FAIL|Error' $(PHYSICAL_DIR)/own_checks.log || true; \
-	  $(MAKE) --no-print-directory -k $(OWN_REPORT_CHECKS) IR_DIR=$(SIGNOFF_DIR)/ir \
-	    CAPTURE_SPEF=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef BIST_TIMING=$(SIGNOFF_DIR)/timing/mbist/slow_1p08V_125C || { echo "OWN CHECKS FAIL: $(OWN_REPORT_CHECKS)"; status=1; }; \
+	  wait $$own || { echo "OWN CHECKS FAIL: the checks' loop stopped"; status=1; }; \
+	  grep -E '^== |CHECK (PASS|FAIL)|^PASS|^FAIL|Error' $(PHYSICAL_DIR)/own_checks.log || true; \
+	  for check in $(OWN_REPORT_CHECKS); do echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check IR_DIR=$(SIGNOFF_DIR)/ir \
+	      CAPTURE_SPEF=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef \
+	      BIST_TIMING=$(SIGNOFF_DIR)/timing/mbist/slow_1p08V_125C || echo $$check >> $$failed; done; \
+	  if [ -s $$failed ]; then echo "OWN CHECKS FAIL: $$(tr '\n' ' ' < $$failed)(logs in $(PHYSICAL_DIR))"; status=1; fi; \
 	  if [ $$status = 0 ]; then echo "SIGNOFF AND OWN CHECKS PASS"; else echo "SIGNOFF OR OWN CHECKS FAIL"; fi; \
 	  exit $$status

@@ -506,7 +506,10 @@ proc remove_clock_delay_buffers {block} {
   return $removed
 }
 
-proc balance_clock_tree {block root_net buffer_master step tolerance quantile max_chain skip_cell early_gates} {
+# With local set, the target is the quantile of the registers below the root
+# net alone, so that a subtree with its own clock in the functional mode (the
+# ingress registers behind the clock multiplexer) is balanced within itself.
+proc balance_clock_tree {block root_net buffer_master step tolerance quantile max_chain skip_cell early_gates {local 0}} {
   set dbu [$block getDbUnitsPerMicron]
   # register clock-pin arrivals
   set arrival [dict create]
@@ -537,6 +540,7 @@ proc balance_clock_tree {block root_net buffer_master step tolerance quantile ma
   # delay as its latest register lacks
   set ::balance_need [dict create]
   set ::balance_list {}
+  set ::balance_reached {}
   proc ::balance_walk {net arrival skip_cell} {
     set need ""
     foreach iterm [$net getITerms] {
@@ -545,6 +549,7 @@ proc balance_clock_tree {block root_net buffer_master step tolerance quantile ma
       if {[$inst getName] eq $skip_cell} continue
       if {[dict exists $arrival $iterm]} {
         set value [list reg [dict get $arrival $iterm]]
+        if {[dict get $arrival $iterm] < 1e9} { lappend ::balance_reached [dict get $arrival $iterm] }
       } else {
         set cell_input [clock_cell_input $inst]
         if {$cell_input eq "" || $cell_input ne $iterm} continue
@@ -561,11 +566,15 @@ proc balance_clock_tree {block root_net buffer_master step tolerance quantile ma
     lappend ::balance_list $net
     return $need
   }
-  set count [llength $values]
-  set target [lindex $values [expr {int($quantile * ($count - 1))}]]
-  puts [format "Clock balance: %d registers, arrival %.3f to %.3f, median %.3f, target %.3f" \
-    $count [lindex $values 0] [lindex $values end] [lindex $values [expr {$count / 2}]] $target]
   ::balance_walk [$block findNet $root_net] $arrival $skip_cell
+  if {$local} {
+    set values [lsort -real $::balance_reached]
+  }
+  set count [llength $values]
+  if {!$count} { error "clock balance: no register below $root_net" }
+  set target [lindex $values [expr {int($quantile * ($count - 1))}]]
+  puts [format "Clock balance: %d registers below %s, arrival %.3f to %.3f, median %.3f, target %.3f" \
+    $count $root_net [lindex $values 0] [lindex $values end] [lindex $values [expr {$count / 2}]] $target]
   # from the root down: add the delay a branch lacks beyond what its
   # ancestors were given
   set master [[ord::get_db] findMaster $buffer_master]
@@ -738,26 +747,67 @@ proc clock_gate_places {block} {
   return $places
 }
 
-# Put back the clock gates that the tree builder moved far
+# The place of a pin, in database units
+proc pin_place {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# The centre of the clock pins that a clock gate's output reaches
+# The walk passes the tree's buffers and stops at registers, memories and
+# other gates. Returns "" for a gate that reaches none.
+proc clock_gate_sink_centre {inst} {
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set sink [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$sink getMaster] getName]]} {
+        lappend nets [[$sink findITerm X] getNet]
+        continue
+      }
+      lassign [pin_place $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {!$count} { return "" }
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+# Put back the clock gates that the tree builder moved far from their path
 # The tree builder moves each clock gate towards the centre of its output
 # net's bounding box. In clean11 u_tracker.u_cg.u_icg_clone_7 went from
 # (278, 790), the centre of its sinks and beside the leaf buffer that fed
-# it, to (308, 540) by the end of the tree stage, towards three registers
-# at y = 510: the leaf net ran 250 um south to the gate and the gate's
-# output 265 um north again to its memories' subtree, and the u_basis1
-# memory's clock arrived 1.05 ns after its read data's capturing registers
-# (-0.183 ns at sign-off). A gate moved more than the limit (um) goes back
-# to the centre of its sinks; its output reaches the subtrees through
-# buffer_clock_gate_outputs. Where the builder had already fed the gate
-# from near its new place, the feeding net grows instead (trial tree16:
-# u_covariance.u_lane1.u_cg.u_icg_clone_3, put back 571 um). Gates that
-# stood in the row beside the root (row_y, in database units), which the
-# builder is meant to move to their subtrees (flow/cts.tcl), stay where it
-# put them.
+# it, to (308, 540), towards three registers at y = 510: the leaf net ran
+# 250 um south to the gate and the gate's output 265 um north again to its
+# memories' subtree, and the u_basis1 memory's clock arrived 1.05 ns after
+# its read data's capturing registers (-0.183 ns at sign-off). A gate moved
+# more than the limit (um) goes back to its place before the builder only
+# where that shortens the path from the cell that now drives its clock to
+# the centre of the clock pins below it (Manhattan distances). Putting every
+# such gate back, as clean15 did, took u_tracker.clock_gate_77 387 um away
+# from its registers and its feeding buffer, to (307, 805) with both at
+# y = 425 to 540, and set the run's largest insertion delay (5.020 ns); it
+# put the ingress entries' gates back too, and their registers arrived up
+# to 0.71 ns after the write pointer's. Gates that stood in the row beside
+# the root (row_y, in database units), which the builder is meant to move to
+# their subtrees (flow/cts.tcl), stay where it put them.
 proc restore_clock_gate_places {block places limit row_y} {
   set dbu [$block getDbUnitsPerMicron]
   set restored 0
   set moved 0
+  set kept 0
   dict for {name place} $places {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
@@ -768,11 +818,27 @@ proc restore_clock_gate_places {block places limit row_y} {
     if {$distance == 0} continue
     incr moved
     if {$distance <= $limit} continue
-    puts [format "Clock gate %s moved %.0f um by the tree builder, put back at (%.1f, %.1f)" \
-      $name $distance [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+    set centre [clock_gate_sink_centre $inst]
+    set feed [net_driver [[$inst findITerm CLK] getNet]]
+    if {$centre eq "" || $feed eq ""} continue
+    set feed_pin ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} { set feed_pin $iterm }
+    }
+    lassign [pin_place $feed_pin] fx fy
+    lassign $centre cx cy
+    set path_now [expr {abs($x1 - $fx) + abs($y1 - $fy) + abs($x1 - $cx) + abs($y1 - $cy)}]
+    set path_back [expr {abs($x0 - $fx) + abs($y0 - $fy) + abs($x0 - $cx) + abs($y0 - $cy)}]
+    if {$path_back >= $path_now} {
+      incr kept
+      continue
+    }
+    puts [format "Clock gate %s moved %.0f um by the tree builder, put back at (%.1f, %.1f): path %.0f um, %.0f um where the builder put it" \
+      $name $distance [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+      [expr {$path_back / double($dbu)}] [expr {$path_now / double($dbu)}]]
     $inst setLocation $x0 $y0
     incr restored
   }
-  puts "Clock gates moved by the tree builder: $moved, put back: $restored"
+  puts "Clock gates moved by the tree builder: $moved, put back: $restored, moved far and kept: $kept"
   return $restored
 }

@@ -116,6 +116,18 @@ foreach step $clock_balance_steps {
     [expr {$clock_balance_keep_enablers_early ? $unit_gate_pattern : ""}]
   detailed_placement
 }
+# Balance the ingress registers behind the clock multiplexer among
+# themselves: in func they take desp_clk alone, and sign-off holds its port
+# registers within 0.5 ns of their mean. The FIFO entries sit behind their
+# clock gates and set that mean; the write pointer and tready registers,
+# on the ungated branch, arrived 0.711 ns before it on clean15.
+set ingress_root [[[$block findInst u_desp_clk_mux.u_mux] findITerm X] getNet]
+foreach step $clock_balance_steps {
+  estimate_parasitics -placement
+  balance_clock_tree $block [$ingress_root getName] $clock_balance_buffer $step $clock_balance_tolerance \
+    $clock_balance_quantile $clock_balance_max_chain "" "" 1
+  detailed_placement
+}
 estimate_parasitics -placement
 report_clock_latency
 save_stage cts_tree
