@@ -747,67 +747,26 @@ proc clock_gate_places {block} {
   return $places
 }
 
-# The place of a pin, in database units
-proc pin_place {iterm} {
-  lassign [$iterm getAvgXY] ok x y
-  if {!$ok} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  return [list $x $y]
-}
-
-# The centre of the clock pins that a clock gate's output reaches
-# The walk passes the tree's buffers and stops at registers, memories and
-# other gates. Returns "" for a gate that reaches none.
-proc clock_gate_sink_centre {inst} {
-  set nets [list [[$inst findITerm GCLK] getNet]]
-  set count 0
-  set sum_x 0.0
-  set sum_y 0.0
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set sink [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$sink getMaster] getName]]} {
-        lappend nets [[$sink findITerm X] getNet]
-        continue
-      }
-      lassign [pin_place $iterm] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
-    }
-  }
-  if {!$count} { return "" }
-  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
-}
-
-# Put back the clock gates that the tree builder moved far from their path
+# Put back the clock gates that the tree builder moved far
 # The tree builder moves each clock gate towards the centre of its output
 # net's bounding box. In clean11 u_tracker.u_cg.u_icg_clone_7 went from
 # (278, 790), the centre of its sinks and beside the leaf buffer that fed
-# it, to (308, 540), towards three registers at y = 510: the leaf net ran
-# 250 um south to the gate and the gate's output 265 um north again to its
-# memories' subtree, and the u_basis1 memory's clock arrived 1.05 ns after
-# its read data's capturing registers (-0.183 ns at sign-off). A gate moved
-# more than the limit (um) goes back to its place before the builder only
-# where that shortens the path from the cell that now drives its clock to
-# the centre of the clock pins below it (Manhattan distances). Putting every
-# such gate back, as clean15 did, took u_tracker.clock_gate_77 387 um away
-# from its registers and its feeding buffer, to (307, 805) with both at
-# y = 425 to 540, and set the run's largest insertion delay (5.020 ns); it
-# put the ingress entries' gates back too, and their registers arrived up
-# to 0.71 ns after the write pointer's. Gates that stood in the row beside
-# the root (row_y, in database units), which the builder is meant to move to
-# their subtrees (flow/cts.tcl), stay where it put them.
+# it, to (308, 540) by the end of the tree stage, towards three registers
+# at y = 510: the leaf net ran 250 um south to the gate and the gate's
+# output 265 um north again to its memories' subtree, and the u_basis1
+# memory's clock arrived 1.05 ns after its read data's capturing registers
+# (-0.183 ns at sign-off). A gate moved more than the limit (um) goes back
+# to the centre of its sinks; its output reaches the subtrees through
+# buffer_clock_gate_outputs. Where the builder had already fed the gate
+# from near its new place, the feeding net grows instead (trial tree16:
+# u_covariance.u_lane1.u_cg.u_icg_clone_3, put back 571 um). Gates that
+# stood in the row beside the root (row_y, in database units), which the
+# builder is meant to move to their subtrees (flow/cts.tcl), stay where it
+# put them.
 proc restore_clock_gate_places {block places limit row_y} {
   set dbu [$block getDbUnitsPerMicron]
   set restored 0
   set moved 0
-  set kept 0
   dict for {name place} $places {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
@@ -818,27 +777,11 @@ proc restore_clock_gate_places {block places limit row_y} {
     if {$distance == 0} continue
     incr moved
     if {$distance <= $limit} continue
-    set centre [clock_gate_sink_centre $inst]
-    set feed [net_driver [[$inst findITerm CLK] getNet]]
-    if {$centre eq "" || $feed eq ""} continue
-    set feed_pin ""
-    foreach iterm [$feed getITerms] {
-      if {[$iterm isOutputSignal]} { set feed_pin $iterm }
-    }
-    lassign [pin_place $feed_pin] fx fy
-    lassign $centre cx cy
-    set path_now [expr {abs($x1 - $fx) + abs($y1 - $fy) + abs($x1 - $cx) + abs($y1 - $cy)}]
-    set path_back [expr {abs($x0 - $fx) + abs($y0 - $fy) + abs($x0 - $cx) + abs($y0 - $cy)}]
-    if {$path_back >= $path_now} {
-      incr kept
-      continue
-    }
-    puts [format "Clock gate %s moved %.0f um by the tree builder, put back at (%.1f, %.1f): path %.0f um, %.0f um where the builder put it" \
-      $name $distance [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
-      [expr {$path_back / double($dbu)}] [expr {$path_now / double($dbu)}]]
+    puts [format "Clock gate %s moved %.0f um by the tree builder, put back at (%.1f, %.1f)" \
+      $name $distance [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
     $inst setLocation $x0 $y0
     incr restored
   }
-  puts "Clock gates moved by the tree builder: $moved, put back: $restored, moved far and kept: $kept"
+  puts "Clock gates moved by the tree builder: $moved, put back: $restored"
   return $restored
 }

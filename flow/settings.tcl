@@ -143,8 +143,7 @@ set unit_clone_min_sinks 8
 # A clock-gate output wider than this gets a buffer beside the gate
 set gate_drive_span 100.0
 # Farthest the tree builder may move a clock gate (um); one moved farther
-# goes back to its place where that shortens the path from its feeding cell
-# to its sinks (restore_clock_gate_places, flow/clock_gates.tcl)
+# goes back to its place (restore_clock_gate_places, flow/clock_gates.tcl)
 set clock_gate_move_limit 100.0
 # The kit's Liberty fanout limit, which binds the clock tree too
 set clock_max_fanout 8
