@@ -1,0 +1,130 @@
+Fourteenth pass: averages of a moving tracking window, the clock tree against release 1.1
+=========================================================================================
+
+One defect of the resolver was mended at its cause (64bc89a), the clock
+tree's stage was changed after trials on the new placement (23daad0, then
+3f1f456), and ``make signoff`` now lists each own check that fails. Run
+``clean16`` is one ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+of 3f1f456 with an empty build folder.
+
+The defect
+----------
+
+A tracking window that moved took in bins whose fast and slow averages
+still held the power of the last acquisition sweep that visited them, made
+with an earlier basis, and smoothed from there (Pf = Pf + ((P - Pf) >>>
+af)). With ``BETA`` 0x8000, ``LOCK_ON`` count 2, a direct ray of 1,000 at a
+bin in 30 to 49 moving up one bin every second block from block 4, a
+mirrored ray of 500 and noise of 10, 3 or 4 of the 17 tracking reports
+named a direct bin 6 to 8 bins from the ray. The lock-on rule of 5c8c5c4
+made it more frequent, since the detector now locks at report 1 with the
+direct half still holding the first basis's powers, but the cause is older:
+the averages of a bin keep their value while it lies outside the window.
+
+Mend (64bc89a). The resolver records the bins of each sweep as it ends (its
+kind, its acquisition half or its two window starts). A tracking sweep sets
+both averages of each bin that the previous sweep did not cover to the new
+power (a shift of 0, as acquisition does) and smooths the others; a flag
+registered one back-end step before the bin's first average update selects
+the shift. ``model/modbury_model.py``, ``doc/arithmetic.rst`` and
+``doc/specification.rst`` state the same rule.
+
+On the model, six scenes of the defect's kind (rays moving up from 30 to
+49 or down from 80 to 99, ``LOCK_ON`` count 0 to 2, ``/tmp`` script, not
+kept) had 24 tracking reports more than 4 bins from the ray before the mend
+and none after it. A scene may now lose lock once after an early lock-on:
+the first tracking sweep restarts the direct window with the current
+basis's power, which can lie below the lock-off threshold, and the detector
+locks again two reports later.
+
+Test: case ``moving_ray`` (``tests/cases/make_cases.py``, in the bench's
+``recovery`` test): a direct ray moving up from bin 36 with a mirrored ray
+at 186 (``LOCK_ON`` count 2, 22 blocks), then one moving down from bin 88
+with a mirrored ray at 163 (count 0, 14 blocks); every tracking report must
+name a direct bin within 4 bins of the ray's bin in the block before the
+sweep. Before the mend its generator check fails on the model (peaks 5 to 7
+bins off in blocks 8 to 11 of the first scene and 8 to 10 of the second),
+and the bench, with the new case on the RTL of aba8659, fails at egress beat
+24 (the first tracking report's slow average) and names bin 44 for 37 in
+report 7. After it the bench passes ``recovery`` with 0 mismatches in all
+four cases, and all 12 of its runs (``tests/bench/run.sh``, seed 7); the
+model tests pass 16 of 16. The expected reports of ``tracking``,
+``modes``, ``edges``, ``early_lock`` and ``reacquire`` change with the rule
+and were regenerated.
+
+The clock tree against clean12
+------------------------------
+
+Run ``clean15`` (7bed3b5) was worse than ``clean12`` (release 1.1) on four
+figures: clock insertion 5.020 ns (4.405), ``clk`` port registers 7 of 341
+beyond 0.5 ns, worst 1.062 ns (2, 0.808 ns), ``desp_clk`` port registers
+108 of 792, worst 0.711 ns (none, 0.322 ns), tracking power 80.5% of
+acquisition (80.3%). Its clock paths, traced on its final database with
+sign-off's slow SPEF:
+
+- ``u_tracker.buffer_conjugate[0][3]_reg`` (5.020 ns): its gate
+  ``u_tracker.clock_gate_77`` had been put back 387 um by 8644e91's rule, to
+  (307, 805), while the leaf buffer that fed it stood at y = 540 and its
+  subtree at y = 423 to 430; the clock ran north through a repair buffer at
+  y = 930 and south again, 3.458 to 4.774 ns between the leaf and the
+  subtree root.
+- ``u_resolver.g_steer[3].u_steer.write_data_launch[62]_reg`` (4.347 ns,
+  1.062 ns after ``clk``'s port-register mean): the unit-gate clone
+  ``u_resolver.u_cg.u_icg_clone_3``, put back 242 um, stood 290 um north of
+  its subtree, below a second gate level.
+- ``desp_clk``: the write pointer (1.120 ns at its pin) and ``tready``
+  registers hang on the ungated branch of the ingress subtree, the FIFO
+  entries (up to 1.88 ns) behind their gates, whose clones of entries 4 to
+  7 had been put back 122 to 139 um; the 776 entries set the mean.
+
+Trials on the placement of 64bc89a (stage ``place`` of clone ``x30``),
+each to the end of ``flow/cts.tcl`` and then timed on a global route of
+that database with the flow's layer settings, at the slow corner in
+``func`` (``scripts/trials/clock_tree_grt.tcl``). ``clean15``'s tree timed
+the same way reads 4.032 ns at the latest register (5.020 ns routed), and
+``desp_clk`` -0.606 ns at its earliest port register (-0.711 ns routed).
+
+==== ======================================================== ============= ================= =================
+Run  Gates moved more than 100 um by the tree builder         Latest ``clk`` ``clk`` port      ``desp_clk`` port
+                                                              register      registers about   registers about
+                                                                            their mean        their mean
+==== ======================================================== ============= ================= =================
+x30a all put back (8644e91)                                   3.917 ns      -0.166 / +0.043   -0.531 / +0.025
+x30t put back where the path from the feeding cell to the     5.042 ns      -0.175 / +0.049   -0.118 / +0.020
+     sinks' centre shrinks (13 of 56), ingress balanced
+x30c put back where the placement-estimate delay from the     4.861 ns      -0.185 / +0.108   -0.122 / +0.026
+     feeding cell to the latest sink shrinks, tree legalized
+     first (4 of 59), ingress balanced
+x30d all put back, tree legalized first, ingress balanced     4.141 ns      -0.174 / +0.101   -0.120 / +0.025
+==== ======================================================== ============= ================= =================
+
+In ``x30t`` the kept ``u_tracker.u_cg.u_icg_clone_3`` drove its subtree
+root alone, 250 um away across ``u_basis0``, where legalization had taken
+the root after the gate outputs were measured (0.97 ns through the gate);
+in ``x30c`` the kept ``u_resolver.u_cg.u_icg_clone_2`` beside the steering
+memories set the latest arrival (1.14 ns through the gate). The placement
+estimate, on which both rules judge, does not see the detours round the
+memories; no rule that judges a gate by its own place did better than
+putting every far-moved gate back. 3f1f456 keeps 8644e91's rule and adds
+the balance of the registers behind the ingress clock multiplexer towards
+their own median (``balance_clock_tree`` with ``local`` set), which
+brought the ``desp_clk`` port registers from -0.531 to about -0.12 ns on
+the same placement. No trial moved the latest ``clk`` register below
+3.9 ns on the global routes, against the specification's 3.0 ns: the
+registers behind a unit gate and a gate inferred below it sit two gate
+levels and their subtrees into the tree.
+
+make signoff
+------------
+
+The recipe runs each own check in turn, beside ``signoff run``, then the
+three that read its reports, and prints the names of those that failed or
+could not run (``OWN CHECKS FAIL: ...``, file
+``build/physical/own_checks.failed``) before its verdict.
+
+Run clean16
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 3f1f456 with an
+empty build folder, at the Makefile's thread counts, started beside
+``.ci/run`` in another clone (``ci17``).

@@ -21,13 +21,28 @@ on the centreline.
 
 ## State
 
-The design at the RTL and flow of 7bed3b5 is routed to GDS and has been
-through `make signoff`, which runs `signoff run` and the project's own
-checks on the final database (run `clean15`, `runs/thirteenth_pass.rst`).
-It is **not signed off**. Every figure in the table below is `clean15`'s
-unless its row names another run; the records and documents were brought
-to it by the commits after 7bed3b5, of which only d9d0d86 and 4b03676
-touch checks, and none the RTL, constraints or flow stages.
+The RTL and flow of 3f1f456 are being laid out by run `clean16`, one
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 3f1f456 from an
+empty build folder (`runs/fourteenth_pass.rst`), which has not finished.
+Until it has, no layout of 3f1f456 exists, and the table below is run
+`clean15`'s, the design at the RTL and flow of 7bed3b5, routed to GDS and
+through `make signoff` (`runs/thirteenth_pass.rst`). Neither is **signed
+off**. The records and documents of `clean15` were brought to it by the
+commits after 7bed3b5 up to e2a0a68, which touch checks and documents only.
+
+3f1f456 holds, against 7bed3b5:
+
+- tracking sweeps that restart both power averages of each bin that the
+  previous sweep did not cover, so that a moving window no longer ranks
+  bins by an earlier basis's powers (64bc89a, with the model,
+  `doc/arithmetic.rst` and `doc/specification.rst`; the bench's case
+  `moving_ray` in its run `recovery` fails on the RTL before 64bc89a);
+- the registers behind the ingress clock multiplexer balanced towards their
+  own median after the tree (3f1f456), so that `desp_clk`'s port registers
+  share one arrival; trials of other rules for the clock gates that the
+  tree builder moves are in `runs/fourteenth_pass.rst`;
+- `make signoff` running every own check and naming each that fails
+  (23daad0).
 
 7bed3b5 holds, against the RTL of release 1.1 (3724ad0):
 
@@ -118,7 +133,8 @@ loaded its extraction into the timer; corrected, it reads 5.683 ns there
 (13ab98a). The outline is fixed in `flow/settings.tcl` (core 2,740.80 x
 1,958.04 um) from the figures of the RTL freeze, so the tap points that
 `signoff/modbury_sst.toml` holds stay put. The run records in `runs/` give
-the details (`runs/thirteenth_pass.rst` for this pass, then the earlier
+the details (`runs/fourteenth_pass.rst` for the run in progress,
+`runs/thirteenth_pass.rst` for `clean15`, then the earlier
 passes), `runs/runs.csv` the table of runs, and `runs/signoff.csv` the
 figures that `signoff run --record` wrote for `clean15`.
 
