@@ -128,3 +128,18 @@ Run clean16
 ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 3f1f456 with an
 empty build folder, at the Makefile's thread counts, started beside
 ``.ci/run`` in another clone (``ci17``).
+
+CI: ``.ci/run`` in a fresh clone of 3f1f456 with an empty ``HOME`` passed
+(``ci17``, exit 0, beside ``clean16``'s first stages): model tests 16 of
+16; ``signoff run --only lock,design,bench,coverage,mutants`` with design
+14 of 14, bench 16 of 16, coverage 3 of 3 and mutants 2 of 2 items
+(survivors 30, 102, 108 and 112, the weaknesses that ``runs/mutants.rst``
+lists; 108, the step condition of the new ``bin_fresh`` flag stuck at 1, is
+equivalent); ``signoff run --early`` 3 passed; the placement check passed
+and failed on its flipped-macro fault as it must. Placed setup at the slow
+corner with ideal clocks, ``func`` and ``mbist``: -0.230 ns (TNS -3.417
+ns; 16 endpoints in ``u_resolver``, worst
+``u_multiplier.accumulator[31]_reg`` to ``weight_im[4][4]_reg`` over 17
+stages, and one in ``u_tracker`` at -0.009 ns), against +0.003 ns for
+7bed3b5 in ``ci16``; the specification allows -0.36 ns (5% of the period)
+at placement.

@@ -41,3 +41,15 @@ at the ports can see it under the specification:
 * 111, the mbist settle wait inverted: each settle wait is two cycles
   shorter, the March sequence and result are unchanged, and the launch
   registers in the wrappers still keep ``BIST_MEN`` low around ``BIST_EN``.
+* 108 of the control draw at 3f1f456 (run ``ci17``), the back-end step of
+  ``u_resolver.bin_fresh`` stuck at 1: the flag is then written at every
+  back-end step of a bin instead of one step before the bin's first average
+  update. It reads the group's first bin, its half, the sweep's kind and
+  the previous sweep's record, which hold still through the group's
+  back-end (the average memories' addresses read the same ``group_base``
+  at those steps), so it selects the same shifts; the mutant is
+  equivalent, and no test can see it.
+
+The numbers follow the draw, which changes with the RTL: the settle wait is
+111 in ``ci16``'s draw and 112 in ``ci17``'s, ``block_end && running`` 102
+or 103.

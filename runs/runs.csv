@@ -98,3 +98,4 @@ clean15,7bed3b5 (one make from an empty build folder),detailed route,,,,,0 (0 an
 clean15,7bed3b5 (one make from an empty build folder),ECO (mbist view; func -0.07 ns and TNS -0.43 ns; shift hold +0.08 ns),-0.31,-0.37,0.08,,,5.367,,,,thirteenth_pass.rst
 clean15,7bed3b5 (make signoff; the ECO's routing session resumed with the Makefile's command for it),sign-off (slow corner setup in func and mbist; hold worst of every mode and corner),-0.126,-0.563,0.006,0,0 (density not checked),5.367,1.723,50.0,99481,thirteenth_pass.rst
 ci16,4b03676 (.ci/run in a fresh clone with an empty HOME),placement (func and mbist; ideal clocks),0.003,0.000,,,,5.367,,43.5,,thirteenth_pass.rst
+ci17,3f1f456 (.ci/run in a fresh clone with an empty HOME),placement (func and mbist; ideal clocks),-0.230,-3.417,,,,5.367,1.384,43.6,84626,fourteenth_pass.rst

@@ -44,6 +44,10 @@ commits after 7bed3b5 up to e2a0a68, which touch checks and documents only.
 - `make signoff` running every own check and naming each that fails
   (23daad0).
 
+`.ci/run` passed on 3f1f456 (`ci17`): bench 16 of 16 items, coverage and
+mutants passing, and placed setup -0.230 ns with ideal clocks (16
+`u_resolver` endpoints; the specification allows -0.36 ns at placement).
+
 7bed3b5 holds, against the RTL of release 1.1 (3724ad0):
 
 - the lock-on limit of max(2, `LOCK_ON.count`), so that acquisition sweeps
