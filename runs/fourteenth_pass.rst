@@ -143,3 +143,24 @@ ns; 16 endpoints in ``u_resolver``, worst
 stages, and one in ``u_tracker`` at -0.009 ns), against +0.003 ns for
 7bed3b5 in ``ci16``; the specification allows -0.36 ns (5% of the period)
 at placement.
+
+Stages of ``clean16`` (stage times on this machine, about 2.3 times
+faster in detailed routing than ``clean15``'s): synth 73 s, floorplan, scan
+and power grid 37 s, place 693 s, cts 151 + 323 + 52 s, grt 426 + 124 s,
+drt 3,117 s, ECO 950 + 362 + 339 s. The tree stage put back all 56 gates
+that the builder had moved more than 100 um and added 56 gate drive
+buffers; the balance found ``clk``'s registers at 1.330 to 4.749 ns
+(placement estimate) and the 808 ingress registers at 2.659 to 3.335 ns,
+2.924 to 3.298 ns after it. Global route: no overflow after the congestion
+iterations (24.70% of the resources, 8,796,492 um); the incremental route
+after the hold repair left two edges over by one track, at x = 814 to 821
+um, y = 893 to 907 um (``gather_valid[0]`` and one other net), which the
+detailed router resolved. In the ``mbist`` view after its hold repair,
+setup -1.33 ns (TNS -40.63 ns; ``clean15`` -1.39 and -105.14 ns) and hold
+-0.03 ns on the global-route estimate. Detailed route: 0 violations and 0
+antenna violations after three antenna rounds, 6,930,009 um of wire and
+692,317 vias. The ECO's sessions, in their own views of the extracted
+layout: ``mbist`` setup -0.27 ns (TNS -4.10 ns) and hold +0.08 ns after
+1,445 cells added, resized or moved; ``func`` -0.44 ns (TNS -10.37 ns) and
++0.08 ns after 313 cells; ``shift`` hold +0.08 ns after 44 cells
+(``clean15``: -0.31 and -0.37 ns, -0.07 and -0.43 ns).

@@ -23,8 +23,10 @@ on the centreline.
 
 The RTL and flow of 3f1f456 are being laid out by run `clean16`, one
 `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 3f1f456 from an
-empty build folder (`runs/fourteenth_pass.rst`), which has not finished.
-Until it has, no layout of 3f1f456 exists, and the table below is run
+empty build folder (`runs/fourteenth_pass.rst`), which has not finished:
+it has passed detailed routing with no violations and the ECO's timing
+sessions, and its sign-off has not run. Until it has, no signed-off or
+sign-off-checked layout of 3f1f456 exists, and the table below is run
 `clean15`'s, the design at the RTL and flow of 7bed3b5, routed to GDS and
 through `make signoff` (`runs/thirteenth_pass.rst`). Neither is **signed
 off**. The records and documents of `clean15` were brought to it by the
