@@ -164,3 +164,41 @@ layout: ``mbist`` setup -0.27 ns (TNS -4.10 ns) and hold +0.08 ns after
 1,445 cells added, resized or moved; ``func`` -0.44 ns (TNS -10.37 ns) and
 +0.08 ns after 313 cells; ``shift`` hold +0.08 ns after 44 cells
 (``clean15``: -0.31 and -0.37 ns, -0.07 and -0.43 ns).
+
+ECO routing 4,174 s, final database and GDS 31 s; ``signoff run`` then
+started beside the own checks. Results read so far (the run had not ended
+when this was written):
+
+- ``electrical`` passes every item: no output is over its capacitance
+  limit, so the pending row for ``clean15``'s one output no longer matches
+  anything and sign-off fails the item until the row is removed.
+- ``slack``: setup -0.448 ns at the slow corner in ``func`` and ``mbist``
+  (42 of 25,475 endpoints, 10.39 ns in all), worst from
+  ``u_tracker.u_basis0.u_macro/A_DOUT[1]`` into ``read_data[1]_reg``: the
+  memory's clock arrives at 3.795 ns and the capturing register's at 2.644
+  ns. Hold misses by 0.028 ns at the fast corner on 3 endpoints (0.062 ns
+  in all), worst from ``u_covariance.u_lane0.u_ram_re.read_data[2]_reg``
+  into ``u_tracker.buffer_data[0][130]_reg``, the latest register of the
+  tree.
+- design, size, structure, crossings, bench (16 of 16), placement,
+  coverage, antenna, grid, power, parasitics, corners, LVS (13 of 13) and
+  IR pass.
+- Own checks: scan passes (every chain shifts), reset passes (none
+  unknown), utilization 50.2%, clock gating 97.0%; clock insertion fails at
+  5.414 ns at ``u_tracker.buffer_data[0][130]_reg`` and 3.828 ns at the
+  ``u_basis0`` memory (``clean15`` 5.020 and 3.793 ns); the port registers
+  about their mean on the check's own extraction: ``clk`` -0.144 to +0.136
+  ns, ``desp_clk`` -0.135 to +0.048 ns; tracking power fails at 81.0% of
+  acquisition (``clean15`` 80.5%), idle 12.2%.
+
+Both the latest register and the ``u_basis0`` memory hang below
+``u_tracker.u_cg.u_icg_clone_3``, the clone of the tracker's unit gate for
+the region that holds the west memory stack (``u_covariance.u_lane0`` and
+``u_tracker.u_basis0``, y = 1,193 to 1,415 um, x up to 789 um). The clone
+stands at its region's centre, which legalization took below ``u_basis0``
+(284, 1,179), and the 8644e91 rule put it back there after the builder had
+moved it north; its feed comes from a leaf buffer at y = 1,448 and crosses
+the stack (1.960 to 2.894 ns), and its subtree crosses it twice more to
+reach registers at y = 1,429 through a second gate (5.414 ns at the end).
+The region straddles the memories: clone regions that end at each memory
+lying across them are the next change to the tree stage.
