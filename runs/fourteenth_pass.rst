@@ -180,9 +180,15 @@ when this was written):
   in all), worst from ``u_covariance.u_lane0.u_ram_re.read_data[2]_reg``
   into ``u_tracker.buffer_data[0][130]_reg``, the latest register of the
   tree.
+- ``clocks`` is open on two kinds of item. Port registers: ``clk`` 1 of
+  340 beyond 0.5 ns, ``u_resolver.g_steer[3].u_steer.write_data_launch[63]_reg``
+  at 0.764 ns after the mean at the slow corner (0.509 ns at typical);
+  ``desp_clk`` passes. Clock-pin slew at typical: 5 of 11,456 pins over
+  150 ps, worst ``u_covariance.u_lane0.u_ram_re.bist_a_enable_reg/CLK`` at
+  227.53 ps (``clean15`` passed at 137.79 ps).
 - design, size, structure, crossings, bench (16 of 16), placement,
-  coverage, antenna, grid, power, parasitics, corners, LVS (13 of 13) and
-  IR pass.
+  coverage, antenna, grid, power, parasitics, corners, LVS (13 of 13), IR,
+  constrained, exceptions, sdc and routing pass.
 - Own checks: scan passes (every chain shifts), reset passes (none
   unknown), utilization 50.2%, clock gating 97.0%; clock insertion fails at
   5.414 ns at ``u_tracker.buffer_data[0][130]_reg`` and 3.828 ns at the
