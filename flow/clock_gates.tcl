@@ -29,7 +29,11 @@ proc clock_sinks {net skip} {
 # Synthesis gives one gate to each enable, and the registers that share an
 # enable can lie a millimetre apart, so the subtree below the gate grows as
 # deep as the one above it. Each clone takes the registers of one grid
-# region and is placed at their centre. Regions with fewer than min_sinks
+# region and is placed at their centre. A region ends at each memory that
+# lies across it: registers above and below a memory go to different
+# clones, since one clone for both stood on one side of the west memory
+# stack in clean16 and its clock crossed the stack three times (5.414 ns
+# at the latest register). Regions with fewer than min_sinks
 # registers join the nearest larger one. With select "other" the gates whose
 # names match the pattern are left alone; with "matching" only they are
 # cloned (the unit gates, whose sinks are then mostly clones of the first
@@ -38,6 +42,13 @@ proc clone_clock_gates {block pattern region min_sinks {select other}} {
   set dbu [$block getDbUnitsPerMicron]
   set clones 0
   set gates 0
+  set memories {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend memories [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+  }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match sg13g2_*lgcp* [$master getName]]} {
@@ -50,7 +61,13 @@ proc clone_clock_gates {block pattern region min_sinks {select other}} {
     set groups [dict create]
     foreach iterm [clock_sinks $output $inst] {
       lassign [[$iterm getInst] getLocation] x y
-      set key [list [expr {int($x / ($region * $dbu))}] [expr {int($y / ($region * $dbu))}]]
+      # the memories below the register in its column
+      set band 0
+      foreach memory $memories {
+        lassign $memory x0 x1 top
+        if {$x >= $x0 && $x <= $x1 && $top <= $y} { incr band }
+      }
+      set key [list [expr {int($x / ($region * $dbu))}] [expr {int($y / ($region * $dbu))}] $band]
       dict lappend groups $key [list $x $y $iterm]
     }
     if {[dict size $groups] < 2} {
@@ -66,12 +83,12 @@ proc clone_clock_gates {block pattern region min_sinks {select other}} {
       if {[dict exists $large $key]} {
         continue
       }
-      lassign $key kx ky
+      lassign $key kx ky kb
       set best ""
       set best_distance 1e18
       foreach other [dict keys $large] {
-        lassign $other ox oy
-        set distance [expr {abs($ox - $kx) + abs($oy - $ky)}]
+        lassign $other ox oy ob
+        set distance [expr {abs($ox - $kx) + abs($oy - $ky) + abs($ob - $kb)}]
         if {$distance < $best_distance} {
           set best $other
           set best_distance $distance
