@@ -208,3 +208,23 @@ the stack (1.960 to 2.894 ns), and its subtree crosses it twice more to
 reach registers at y = 1,429 through a second gate (5.414 ns at the end).
 The region straddles the memories: clone regions that end at each memory
 lying across them are the next change to the tree stage.
+
+After clean16: clone regions end at the memories
+-------------------------------------------------
+
+cbed6d0 keys each register of a cloned gate by its grid region and by the
+number of memories below it in its column, so that registers above and
+below a memory go to different clones. Trial ``x31`` on ``clean16``'s
+placement, to the end of ``flow/cts.tcl``: the unit gates were cloned into
+34 more (27 in ``clean16``) and the inferred gates into 680 (671);
+``u_tracker.buffer_data[0][130]_reg``'s clock stays north of the stack.
+Timed on a global route of the tree stage, against ``clean16``'s tree
+stage timed the same way: latest ``clk`` register 3.819 ns (3.917), latest
+memory 3.035 ns (3.238), ``u_basis0`` the earliest memory at 2.112 ns,
+``clk`` port registers -0.279 to +0.052 ns (-0.166 to +0.043),
+``desp_clk`` -0.120 to +0.021 ns. ``clean16``'s tree stage read 3.917 ns
+that way and 5.414 ns routed, so this probe does not see what the later
+repairs add; the flow of cbed6d0 has not been routed.
+
+The rows of ``signoff/pending`` carry ``clean16``'s figures; its
+``electrical`` row is removed, since nothing fails under it.

@@ -33,8 +33,9 @@ output over its limit) and on the port registers (`clk` -0.144 to +0.136
 ns and `desp_clk` -0.135 to +0.048 ns about their means on the project's
 own extraction). The clone of the tracker's unit gate for the region that
 holds the west memory stack stands on the far side of the stack from its
-feed and half its registers; clone regions that end at the memories are
-the next change. The table below stays run `clean15`'s, the design at the
+feed and half its registers. cbed6d0 ends each clone region at the
+memories that lie across it; that flow has been tried to the tree stage
+only and is not laid out. The table below stays run `clean15`'s, the design at the
 RTL and flow of 7bed3b5, routed to GDS and through `make signoff`
 (`runs/thirteenth_pass.rst`), also not signed off. The records and
 documents of `clean15` were brought to it by the commits after 7bed3b5 up
@@ -83,7 +84,9 @@ the same clone. Its sign-off ended:
 
 `SIGNOFF OPEN modbury_sst (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record`.
 
-Open items, each with a row in `signoff/pending`:
+Open items of `clean15` (the rows of `signoff/pending` now carry `clean16`'s
+figures; `clean16` has no output over its capacitance limit, so that row is
+gone):
 
 - setup misses by 0.126 ns on 12 endpoints at the slow corner in `func` and
   `mbist` (0.563 ns in all), 10 of them the `u_basis0` memory's read data,
