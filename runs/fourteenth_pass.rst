@@ -166,8 +166,15 @@ layout: ``mbist`` setup -0.27 ns (TNS -4.10 ns) and hold +0.08 ns after
 (``clean15``: -0.31 and -0.37 ns, -0.07 and -0.43 ns).
 
 ECO routing 4,174 s, final database and GDS 31 s; ``signoff run`` then
-started beside the own checks. Results read so far (the run had not ended
-when this was written):
+ran beside the own checks (4,202 s), and the three checks that read its
+reports after it. It ended::
+
+    SIGNOFF FAIL modbury_sst (not signed off): 24 passed; failed: electrical;
+    open: rtl, slack, clocks; not applicable: lock, frozen, rebuilt, levels,
+    faults, record
+    OWN CHECKS FAIL: check-clock-tree check-power-ratios (logs in build/physical)
+
+Every own check ran to completion inside ``make signoff``.
 
 - ``electrical`` passes every item: no output is over its capacitance
   limit, so the pending row for ``clean15``'s one output no longer matches
@@ -186,16 +193,29 @@ when this was written):
   ``desp_clk`` passes. Clock-pin slew at typical: 5 of 11,456 pins over
   150 ps, worst ``u_covariance.u_lane0.u_ram_re.bist_a_enable_reg/CLK`` at
   227.53 ps (``clean15`` passed at 137.79 ps).
+- ``rtl`` fails in the whole run as in every make run before (485 of
+  11,586 registers and 652 of 3,224 memory inputs unmatched, with the
+  merged BIST registers); its ``tool:`` row stands, and the check was not
+  run alone on this build.
 - design, size, structure, crossings, bench (16 of 16), placement,
-  coverage, antenna, grid, power, parasitics, corners, LVS (13 of 13), IR,
-  constrained, exceptions, sdc and routing pass.
+  coverage, antenna, grid, power (118.88 mW in acquisition, typical
+  corner, estimate), parasitics, corners, LVS (13 of 13), IR (0.63% on VDD,
+  0.62% on VSS), constrained, exceptions, sdc, routing, macros (19 of 19),
+  gatesim (24 of 24), equiv (6 of 6), DRC (3 of 3, density not checked),
+  mutants (2 of 2; survivors 30, 102, 108 and 112, as in ``ci17``) and goals
+  pass. ``--record`` wrote 16 figures to ``runs/signoff.csv``.
 - Own checks: scan passes (every chain shifts), reset passes (none
   unknown), utilization 50.2%, clock gating 97.0%; clock insertion fails at
   5.414 ns at ``u_tracker.buffer_data[0][130]_reg`` and 3.828 ns at the
   ``u_basis0`` memory (``clean15`` 5.020 and 3.793 ns); the port registers
   about their mean on the check's own extraction: ``clk`` -0.144 to +0.136
   ns, ``desp_clk`` -0.135 to +0.048 ns; tracking power fails at 81.0% of
-  acquisition (``clean15`` 80.5%), idle 12.2%.
+  acquisition (``clean15`` 80.5%), idle 12.2%. After sign-off: BIST
+  passes on the final netlist (12 memories, a stuck bit sets its own fail
+  bit, no idle access; its paths miss setup by 0.448 ns at the slow corner,
+  the ``u_basis0`` read paths), current density at 74.9% of its limit
+  (Metal1, VSS), capture hold at the 108 ingress crossing endpoints +0.191
+  ns at the fast corner on sign-off's SPEF.
 
 Both the latest register and the ``u_basis0`` memory hang below
 ``u_tracker.u_cg.u_icg_clone_3``, the clone of the tracker's unit gate for

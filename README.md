@@ -24,8 +24,11 @@ on the centreline.
 Run `clean16`, one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone
 of 3f1f456 from an empty build folder (`runs/fourteenth_pass.rst`, picture
 `runs/routed_fourteenth.png`), routed the RTL and flow of 3f1f456 with no
-routing violations, and its sign-off and own checks had partly run when
-these records were written. It is **not signed off**, and it is worse than
+routing violations and ran sign-off and every own check to completion:
+`SIGNOFF FAIL modbury_sst (not signed off): 24 passed; failed: electrical;
+open: rtl, slack, clocks`, and the own checks of clock insertion and
+tracking power failed (electrical failed only on a pending row that no
+longer matched anything, now removed). It is **not signed off**, and it is worse than
 `clean15` on clock insertion (5.414 ns), setup (-0.448 ns, the `u_basis0`
 read paths), hold (-0.028 ns on 3 endpoints at the fast corner) and
 tracking power (81.0% of acquisition); it is better on capacitance (no
