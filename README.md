@@ -21,28 +21,28 @@ on the centreline.
 
 ## State
 
-Run `clean16`, one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone
-of 3f1f456 from an empty build folder (`runs/fourteenth_pass.rst`, picture
+Run `clean16`, one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
+3f1f456 from an empty build folder (`runs/fourteenth_pass.rst`, picture
 `runs/routed_fourteenth.png`), routed the RTL and flow of 3f1f456 with no
 routing violations and ran sign-off and every own check to completion:
 `SIGNOFF FAIL modbury_sst (not signed off): 24 passed; failed: electrical;
 open: rtl, slack, clocks`, and the own checks of clock insertion and
 tracking power failed (electrical failed only on a pending row that no
-longer matched anything, now removed). It is **not signed off**, and it is worse than
-`clean15` on clock insertion (5.414 ns), setup (-0.448 ns, the `u_basis0`
-read paths), hold (-0.028 ns on 3 endpoints at the fast corner) and
-tracking power (81.0% of acquisition); it is better on capacitance (no
-output over its limit) and on the port registers (`clk` -0.144 to +0.136
-ns and `desp_clk` -0.135 to +0.048 ns about their means on the project's
-own extraction). The clone of the tracker's unit gate for the region that
-holds the west memory stack stands on the far side of the stack from its
-feed and half its registers. cbed6d0 ends each clone region at the
-memories that lie across it; that flow has been tried to the tree stage
-only and is not laid out. The table below stays run `clean15`'s, the design at the
-RTL and flow of 7bed3b5, routed to GDS and through `make signoff`
-(`runs/thirteenth_pass.rst`), also not signed off. The records and
-documents of `clean15` were brought to it by the commits after 7bed3b5 up
-to e2a0a68, which touch checks and documents only.
+longer matched anything, now removed). It is **not signed off**, and it is
+worse than `clean15` on clock insertion (5.414 ns), setup (-0.448 ns, the
+`u_basis0` read paths), hold (-0.028 ns on 3 endpoints at the fast corner)
+and tracking power (81.0% of acquisition); it is better on capacitance (no
+output over its limit) and on the port registers (`clk` -0.144 to +0.136 ns
+and `desp_clk` -0.135 to +0.048 ns about their means on the project's own
+extraction). The clone of the tracker's unit gate for the region that holds
+the west memory stack stands on the far side of the stack from its feed and
+half its registers. cbed6d0 ends each clone region at the memories that lie
+across it; that flow has been tried to the tree stage only and is not laid
+out. The table below stays run `clean15`'s, the design at the RTL and flow
+of 7bed3b5, routed to GDS and through `make signoff`
+(`runs/thirteenth_pass.rst`), also not signed off. The records and documents
+of `clean15` were brought to it by the commits after 7bed3b5 up to e2a0a68,
+which touch checks and documents only.
 
 3f1f456 holds, against 7bed3b5:
 
