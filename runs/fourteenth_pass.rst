@@ -248,3 +248,8 @@ repairs add; the flow of cbed6d0 has not been routed.
 
 The rows of ``signoff/pending`` carry ``clean16``'s figures; its
 ``electrical`` row is removed, since nothing fails under it.
+
+CI again: ``.ci/run`` in a fresh clone of 0e91888 (the flow of cbed6d0;
+``.ci/run`` stops at placement, which cbed6d0 does not change) with an
+empty ``HOME`` passed (``ci18``, exit 0): the same items, survivors and
+placed setup (-0.230 ns) as ``ci17``.

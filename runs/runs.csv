@@ -102,3 +102,4 @@ ci17,3f1f456 (.ci/run in a fresh clone with an empty HOME),placement (func and m
 clean16,3f1f456 (one make from an empty build folder),detailed route,,,,,0 (0 antenna),5.367,,,,fourteenth_pass.rst
 clean16,3f1f456 (one make from an empty build folder),ECO (mbist view; func -0.44 ns and TNS -10.37 ns; shift hold +0.08 ns),-0.27,-4.10,0.08,,,5.367,,,,fourteenth_pass.rst
 clean16,3f1f456 (make signoff from an empty build folder),sign-off (slow corner setup in func and mbist; hold worst of every mode and corner),-0.448,-10.39,-0.028,0,0 (density not checked),5.367,1.734,50.2,100287,fourteenth_pass.rst
+ci18,0e91888 (.ci/run in a fresh clone with an empty HOME),placement (func and mbist; ideal clocks),-0.230,-3.417,,,,5.367,1.384,43.6,84626,fourteenth_pass.rst

@@ -31,7 +31,8 @@ tracking power failed (electrical failed only on a pending row that no
 longer matched anything, now removed). It is **not signed off**, and it is
 worse than `clean15` on clock insertion (5.414 ns), setup (-0.448 ns, the
 `u_basis0` read paths), hold (-0.028 ns on 3 endpoints at the fast corner)
-and tracking power (81.0% of acquisition); it is better on capacitance (no
+and tracking power (81.0% of acquisition), and 5 clock pins exceed the slew
+limit (227.53 ps at typical); it is better on capacitance (no
 output over its limit) and on the port registers (`clk` -0.144 to +0.136 ns
 and `desp_clk` -0.135 to +0.048 ns about their means on the project's own
 extraction). The clone of the tracker's unit gate for the region that holds
@@ -58,9 +59,10 @@ which touch checks and documents only.
 - `make signoff` running every own check and naming each that fails
   (23daad0).
 
-`.ci/run` passed on 3f1f456 (`ci17`): bench 16 of 16 items, coverage and
-mutants passing, and placed setup -0.230 ns with ideal clocks (16
-`u_resolver` endpoints; the specification allows -0.36 ns at placement).
+`.ci/run` passed on 3f1f456 (`ci17`) and again on 0e91888 (`ci18`): bench
+16 of 16 items, coverage and mutants passing, and placed setup -0.230 ns
+with ideal clocks (16 `u_resolver` endpoints; the specification allows
+-0.36 ns at placement).
 
 7bed3b5 holds, against the RTL of release 1.1 (3724ad0):
 
