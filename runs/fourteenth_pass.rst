@@ -253,3 +253,8 @@ CI again: ``.ci/run`` in a fresh clone of 0e91888 (the flow of cbed6d0;
 ``.ci/run`` stops at placement, which cbed6d0 does not change) with an
 empty ``HOME`` passed (``ci18``, exit 0): the same items, survivors and
 placed setup (-0.230 ns) as ``ci17``.
+
+Run ``clean17``: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+of 48c254f (the RTL of 3f1f456 and the flow of cbed6d0) with an empty build
+folder, started at the end of this session; it had not passed placement
+when these records were written.

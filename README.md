@@ -38,8 +38,9 @@ and `desp_clk` -0.135 to +0.048 ns about their means on the project's own
 extraction). The clone of the tracker's unit gate for the region that holds
 the west memory stack stands on the far side of the stack from its feed and
 half its registers. cbed6d0 ends each clone region at the memories that lie
-across it; that flow has been tried to the tree stage only and is not laid
-out. The table below stays run `clean15`'s, the design at the RTL and flow
+across it; that flow has been tried to the tree stage only, and run
+`clean17` (a fresh clone of 48c254f from an empty build folder) has begun
+to lay it out. The table below stays run `clean15`'s, the design at the RTL and flow
 of 7bed3b5, routed to GDS and through `make signoff`
 (`runs/thirteenth_pass.rst`), also not signed off. The records and documents
 of `clean15` were brought to it by the commits after 7bed3b5 up to e2a0a68,
