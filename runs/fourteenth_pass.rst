@@ -256,5 +256,10 @@ placed setup (-0.230 ns) as ``ci17``.
 
 Run ``clean17``: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
 of 48c254f (the RTL of 3f1f456 and the flow of cbed6d0) with an empty build
-folder, started at the end of this session; it had not passed placement
-when these records were written.
+folder, started at the end of this session. It had reached global route
+when these records were written: synth 61 s, floorplan, scan and power
+grid 29 s, place 629 s, cts 146 + 251 + 47 s; its tree stage repeats trial
+``x31`` exactly (unit gates cloned into 34 more, inferred gates into 680,
+50 gates put back, 51 drive buffers, ``clk``'s registers at 1.382 to 4.678
+ns and the ingress registers at 2.760 to 3.135 ns on the placement
+estimate after the balance).
