@@ -31,10 +31,21 @@ proc clock_sinks {net skip} {
 # deep as the one above it. Each clone takes the registers of one grid
 # region and is placed at their centre. A region ends at each memory that
 # lies across it: registers above and below a memory go to different
-# clones, since one clone for both stood on one side of the west memory
+# clones (the memories counted below a register are those of its whole
+# column, so that a register beside a narrower memory of the column is not
+# taken for one below it), since one clone for both stood on one side of the west memory
 # stack in clean16 and its clock crossed the stack three times (5.414 ns
 # at the latest register). Regions with fewer than min_sinks
-# registers join the nearest larger one. With select "other" the gates whose
+# registers join the nearest larger one among the neighbouring regions
+# between the same memories, and keep a clone of their own where there is
+# none. In clean17 small regions joined larger ones across the memories,
+# and 28 gates drove sinks on the far side of a memory
+# (u_resolver.u_cg.u_icg_clone_2's clock crossed u_power_fast and the
+# steering memory above it twice, 4.750 ns at the latest register after
+# detailed routing); and with no bound on the distance, the clone of the
+# resolver's unit gate at x = 1,836 um drove clones of its inferred gates
+# at x = 845 and 1,048 um, which then held the latest registers (trial
+# x32c). With select "other" the gates whose
 # names match the pattern are left alone; with "matching" only they are
 # cloned (the unit gates, whose sinks are then mostly clones of the first
 # kind).
@@ -42,11 +53,24 @@ proc clone_clock_gates {block pattern region min_sinks {select other}} {
   set dbu [$block getDbUnitsPerMicron]
   set clones 0
   set gates 0
+  # Columns of memories: those whose spans across x overlap, with the span
+  # of them all and each memory's top
   set memories {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
       lappend memories [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set columns {}
+  foreach memory [lsort -integer -index 0 $memories] {
+    lassign $memory x0 x1 top
+    set last [lindex $columns end]
+    if {[llength $last] && $x0 <= [lindex $last 1]} {
+      lassign $last c0 c1 tops
+      set columns [lreplace $columns end end [list $c0 [expr {max($c1, $x1)}] [concat $tops $top]]]
+    } else {
+      lappend columns [list $x0 $x1 [list $top]]
     }
   }
   foreach inst [$block getInsts] {
@@ -61,11 +85,16 @@ proc clone_clock_gates {block pattern region min_sinks {select other}} {
     set groups [dict create]
     foreach iterm [clock_sinks $output $inst] {
       lassign [[$iterm getInst] getLocation] x y
-      # the memories below the register in its column
+      # the memories below the register in its column of memories
       set band 0
-      foreach memory $memories {
-        lassign $memory x0 x1 top
-        if {$x >= $x0 && $x <= $x1 && $top <= $y} { incr band }
+      foreach column $columns {
+        lassign $column x0 x1 tops
+        if {$x < $x0 || $x > $x1} {
+          continue
+        }
+        foreach top $tops {
+          if {$top <= $y} { incr band }
+        }
       }
       set key [list [expr {int($x / ($region * $dbu))}] [expr {int($y / ($region * $dbu))}] $band]
       dict lappend groups $key [list $x $y $iterm]
@@ -79,6 +108,7 @@ proc clone_clock_gates {block pattern region min_sinks {select other}} {
     if {[dict size $large] == 0} {
       continue
     }
+    set joined $large
     dict for {key members} $groups {
       if {[dict exists $large $key]} {
         continue
@@ -88,14 +118,22 @@ proc clone_clock_gates {block pattern region min_sinks {select other}} {
       set best_distance 1e18
       foreach other [dict keys $large] {
         lassign $other ox oy ob
-        set distance [expr {abs($ox - $kx) + abs($oy - $ky) + abs($ob - $kb)}]
+        if {$ob != $kb || abs($ox - $kx) > 1 || abs($oy - $ky) > 1} {
+          continue
+        }
+        set distance [expr {abs($ox - $kx) + abs($oy - $ky)}]
         if {$distance < $best_distance} {
           set best $other
           set best_distance $distance
         }
       }
-      dict set large $best [concat [dict get $large $best] $members]
+      if {$best eq ""} {
+        dict set joined $key $members
+      } else {
+        dict set joined $best [concat [dict get $joined $best] $members]
+      }
     }
+    set large $joined
     if {[dict size $large] < 2} {
       continue
     }
@@ -387,6 +425,63 @@ proc clock_cell_input {inst} {
   return ""
 }
 
+# Return the names of the registers with a path from or to a data port
+# (s_axis_, m_axis_, soft_), as a dictionary: the walk goes forward from
+# each data input and back from each data output through the logic, and
+# stops at registers, clock gates and memories.
+proc port_register_names {} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  set seen [dict create]
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(s_axis_|m_axis_|soft_)} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$bterm getIoType] eq "INPUT"} { lappend forward $net } else { lappend backward $net }
+  }
+  if {![llength $forward] || ![llength $backward]} { error "no data ports found" }
+  while {[llength $forward]} {
+    set forward [lassign $forward net]
+    if {[dict exists $seen f[$net getId]]} continue
+    dict set seen f[$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match sg13g2_*lgcp* [$master getName]]} continue
+      if {[$inst findITerm CLK] ne "NULL"} {
+        dict set names [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend forward [$output getNet] }
+      }
+    }
+  }
+  while {[llength $backward]} {
+    set backward [lassign $backward net]
+    if {[dict exists $seen b[$net getId]]} continue
+    dict set seen b[$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match sg13g2_*lgcp* [$master getName]]} continue
+      if {[$inst findITerm CLK] ne "NULL"} {
+        dict set names [$inst getName] 1
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend backward [$input getNet] }
+      }
+    }
+  }
+  puts "Port registers: [dict size $names]"
+  return $names
+}
+
 # Return the clock pins of the registers that drive the unit gates' enables
 # The walk goes back from each GATE pin through the logic to registers.
 proc unit_gate_enablers {block early_gates} {
@@ -526,7 +621,7 @@ proc remove_clock_delay_buffers {block} {
 # With local set, the target is the quantile of the registers below the root
 # net alone, so that a subtree with its own clock in the functional mode (the
 # ingress registers behind the clock multiplexer) is balanced within itself.
-proc balance_clock_tree {block root_net buffer_master step tolerance quantile max_chain skip_cell early_gates {local 0}} {
+proc balance_clock_tree {block root_net buffer_master step tolerance quantile max_chain skip_cell early_gates {local 0} {port_lead 0.0}} {
   set dbu [$block getDbUnitsPerMicron]
   # register clock-pin arrivals
   set arrival [dict create]
@@ -543,16 +638,28 @@ proc balance_clock_tree {block root_net buffer_master step tolerance quantile ma
   # stand beside the root, so their enable paths start behind the tree's
   # full depth and end at its top (-0.53 ns at cts once balanced).
   # With no pattern given, they are balanced like the rest.
+  # Port registers among them are kept early by no more than port_lead:
+  # sign-off holds each port register within 0.5 ns of its clock's mean,
+  # and balanced in full (0bfc228) their enable paths missed setup at global
+  # route. Kept early in full, u_egress.skid_valid_reg sat 0.808 ns before
+  # clk's mean in clean12, and in trial x32 m_axis_tvalid_reg 0.650 ns
+  # before it on the global routes of the tree stage.
   set kept 0
+  set ported 0
   if {$early_gates ne ""} {
+    set port_registers [port_register_names]
     foreach iterm [unit_gate_enablers $block $early_gates] {
-      if {[dict exists $arrival $iterm]} {
+      if {![dict exists $arrival $iterm]} continue
+      if {[dict exists $port_registers [[$iterm getInst] getName]]} {
+        dict set arrival $iterm [expr {[dict get $arrival $iterm] + $port_lead}]
+        incr ported
+      } else {
         dict set arrival $iterm 1e9
         incr kept
       }
     }
   }
-  puts "Clock balance: $kept registers enabling the unit gates are kept early"
+  puts "Clock balance: $kept registers enabling the unit gates are kept early, $ported port registers among them by at most $port_lead ns"
   # the latest register arrival below each net: a branch can take as much
   # delay as its latest register lacks
   set ::balance_need [dict create]

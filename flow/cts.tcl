@@ -113,7 +113,7 @@ foreach step $clock_balance_steps {
   estimate_parasitics -placement
   balance_clock_tree $block clk $clock_balance_buffer $step $clock_balance_tolerance \
     $clock_balance_quantile $clock_balance_max_chain $clock_balance_skip \
-    [expr {$clock_balance_keep_enablers_early ? $unit_gate_pattern : ""}]
+    [expr {$clock_balance_keep_enablers_early ? $unit_gate_pattern : ""}] 0 $clock_balance_port_lead
   detailed_placement
 }
 # Balance the ingress registers behind the clock multiplexer among

@@ -193,6 +193,13 @@ set clock_mux_pattern {^u_desp_clk_mux\.u_mux$}
 # placement estimate). They stay early until those stages repair hold at
 # the pins as the ECO does (runs/tenth_pass.rst).
 set clock_balance_keep_enablers_early 1
+# How far ahead of the balance target the port registers among those
+# enablers may stay (placement estimate; balance_clock_tree). Trial x32 on
+# clean17's placement: with every enabler kept early,
+# u_egress.m_axis_tvalid_reg sat 0.650 ns ahead of clk's port-register mean
+# on the global routes of the tree stage, and routed arrivals there run
+# about a quarter later than those estimates.
+set clock_balance_port_lead 0.3
 # Clock-pin slew at the slow corner above which the ECO splits a clock net:
 # sign-off's 150 ps at typical, at the slow cells' 1.5 times and less 10%
 set clock_slew_bar 0.20
