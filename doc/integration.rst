@@ -22,8 +22,8 @@ the handed-off SDC keeps the ``sg13g2_buf_4`` for the block's own timing.
 The physical tables in this guide are generated from the routed database by
 ``make integration-facts``, which writes ``doc/integration_facts.rst``, and
 are written again whenever the routed database changes. The figures that
-are quoted from run ``clean15`` come from its sign-off reports and
-``runs/thirteenth_pass.rst``. The bus, bus-clock and reciprocal tables are
+are quoted from run ``clean17`` come from its sign-off reports and
+``runs/fifteenth_pass.rst``. The bus, bus-clock and reciprocal tables are
 generated from the same run's sign-off reports by ``make
 integration-signoff``, which writes ``doc/integration_signoff.rst``. The
 run is not signed off, and the open items are listed in ``README.md``.
@@ -76,14 +76,14 @@ acquisition power. The drop of your grid up to the pins adds to the block's,
 so count it in the chip's supply budget.
 
 ========================================= ================================= ==============
-Result, run ``clean15``                   Value                             Source
+Result, run ``clean17``                   Value                             Source
 ========================================= ================================= ==============
-Static drop on VDD                        0.58% (7.01 mV)                   sign-off ``ir``
-Static drop on VSS                        0.603% (7.24 mV)                  sign-off ``ir``
-Power in acquisition, memories included   117.45 mW at the typical corner   sign-off ``power``
-Standard cells in acquisition             86.344 mW                         ``make check-power-ratios``
-Standard cells in tracking                69.478 mW (80.5%)                 ``make check-power-ratios``
-Standard cells in idle                    10.037 mW (11.6%)                 ``make check-power-ratios``
+Static drop on VDD                        0.614% (7.37 mV)                  sign-off ``ir``
+Static drop on VSS                        0.618% (7.42 mV)                  sign-off ``ir``
+Power in acquisition, memories included   118.66 mW at the typical corner   sign-off ``power``
+Standard cells in acquisition             87.644 mW                         ``make check-power-ratios``
+Standard cells in tracking                70.852 mW (80.8%)                 ``make check-power-ratios``
+Standard cells in idle                    10.930 mW (12.5%)                 ``make check-power-ratios``
 ========================================= ================================= ==============
 
 The drop analysis draws the acquisition power with the memories included.
@@ -107,7 +107,7 @@ tap pins. The abstract LEF blocks every layer that the block occupies over
 its whole outline, so your router sees only TopMetal2 above it. The block's
 SPEF is extracted from the block alone, so TopMetal2 wiring over it is not
 part of the block's timing. The flow inserts no metal fill, and sign-off's
-DRC of run ``clean15`` did not check density, so you must meet the density
+DRC of run ``clean17`` did not check density, so you must meet the density
 rules over the block area at chip level.
 
 The memories stand in two columns against the west and east core edges, and
@@ -146,24 +146,23 @@ to lie within 0.5 ns of the mean (1.2 ns in shift).
 =============== ======== ================================= ==================================
 Clock           Corner   Insertion delay, mean (ns)        Largest port-register offset (ns)
 =============== ======== ================================= ==================================
-``clk``         slow     3.048                             1.062
-``clk``         typical  1.945                             0.705
-``clk``         fast     1.320                             0.493
-``desp_clk``    slow     1.764                             0.711
-``desp_clk``    typical  1.116                             0.481
-``desp_clk``    fast     0.742                             0.365
+``clk``         slow     3.197                             0.507
+``clk``         typical  2.039                             0.333
+``clk``         fast     1.386                             0.228
+``desp_clk``    slow     1.482                             0.135
+``desp_clk``    typical  0.934                             0.084
+``desp_clk``    fast     0.623                             0.058
 =============== ======== ================================= ==================================
 
-The table gives sign-off's figures of run ``clean15`` in ``func``,
-which ``mbist`` repeats. At the slow corner 7 of the 341 ``clk`` port
-registers are beyond 0.5 ns (3 at typical), the worst
-``u_resolver.g_steer[3].u_steer.write_data_launch[62]_reg`` at 1.062 ns
-after the mean (0.705 ns at typical), and 108 of the 792 ``desp_clk`` port
-registers, the worst ``u_ingress.write_pointer[0]_reg`` at 0.711 ns before
-the mean (within 0.5 ns at typical and fast). The
+The table gives sign-off's figures of run ``clean17`` in ``func``,
+which ``mbist`` repeats. At the slow corner 2 of the 340 ``clk`` port
+registers are beyond 0.5 ns (none at typical and fast), the worst
+``u_egress.m_axis_tvalid_reg`` at 0.507 ns before the mean (0.333 ns at
+typical); the 792 ``desp_clk`` port registers lie within 0.135 ns of
+theirs. The
 specification limits the insertion delay to 3.0 ns at the slow corner,
-memories included. The project's clock check reads 5.020 ns at the latest
-register and 3.793 ns at the latest memory of run ``clean15``
+memories included. The project's clock check reads 4.611 ns at the latest
+register and 3.683 ns at the latest memory of run ``clean17``
 (``make check-clock-tree``), so the block does not meet that limit, and you
 have to balance your tree against the means above.
 
@@ -250,7 +249,7 @@ Idle after reset
 
 Out of reset the block is stopped. Every unit's root clock gate is off,
 every memory's ``MEN`` and ``BIST_MEN`` is low and ``m_axis_tvalid`` is 0.
-No control output of the final netlist of run ``clean15`` is unknown after
+No control output of the final netlist of run ``clean17`` is unknown after
 reset (``make check-reset``). The block accepts snapshot beats and drops
 them, executes configuration beats and answers register reads, so snapshot
 beats never stall the stream before the block is started.
@@ -274,8 +273,8 @@ Port                Dir   Use
 
 The eight chains hold every flip-flop of the block. They start and end at
 the south edge beside the scan ports and are balanced to within one
-flip-flop, five of 1,428 and three of 1,427 on the final netlist of run
-``clean15`` (``make check-scan``). Shift at 25 MHz with ``test_mode`` and
+flip-flop, all eight of 1,432 on the final netlist of run
+``clean17`` (``make check-scan``). Shift at 25 MHz with ``test_mode`` and
 ``scan_en`` high. ``test_mode`` puts the ingress write side on ``clk``, so
 one clock shifts every chain, and it hands both resets to their ports.
 Chain 0 begins with the ``desp_clk`` flip-flops, which is why ``scan_in[0]``
@@ -291,8 +290,8 @@ stopped. It runs March C- at speed on ``clk`` through the BIST port of all
 ``STATUS.bist_busy`` is 1. Then read the ``BIST`` register, which holds
 ``done``, ``pass`` and one sticky fail bit per memory (:doc:`interface`).
 BIST overwrites every memory, so load the steering table again before
-``run``. BIST is timed in the ``mbist`` mode at 140 MHz, where run ``clean15`` still misses setup by 0.126 ns at the slow corner, on the ``u_basis0`` memory's read paths. On the final
-netlist of run ``clean15`` every memory passes and a stuck bit sets its
+``run``. BIST is timed in the ``mbist`` mode at 140 MHz, where the BIST paths of run ``clean17`` meet setup by 0.203 ns at the slow corner. On the final
+netlist of run ``clean17`` every memory passes and a stuck bit sets its
 own memory's fail bit (``make check-bist``).
 
 Known risks

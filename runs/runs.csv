@@ -103,3 +103,9 @@ clean16,3f1f456 (one make from an empty build folder),detailed route,,,,,0 (0 an
 clean16,3f1f456 (one make from an empty build folder),ECO (mbist view; func -0.44 ns and TNS -10.37 ns; shift hold +0.08 ns),-0.27,-4.10,0.08,,,5.367,,,,fourteenth_pass.rst
 clean16,3f1f456 (make signoff from an empty build folder),sign-off (slow corner setup in func and mbist; hold worst of every mode and corner),-0.448,-10.39,-0.028,0,0 (density not checked),5.367,1.734,50.2,100287,fourteenth_pass.rst
 ci18,0e91888 (.ci/run in a fresh clone with an empty HOME),placement (func and mbist; ideal clocks),-0.230,-3.417,,,,5.367,1.384,43.6,84626,fourteenth_pass.rst
+clean17,48c254f (RTL of 3f1f456; flow of cbed6d0; one make from an empty build folder),global route (mbist view after the hold repair),-0.33,-5.69,-0.01,0,,5.367,,,,fifteenth_pass.rst
+clean17,48c254f (one make from an empty build folder),detailed route,,,,,0 (1 antenna net),5.367,,,,fifteenth_pass.rst
+clean17,48c254f (one make from an empty build folder),ECO (mbist view; func +0.16 ns; shift hold +0.08 ns),0.05,0.00,0.08,,,5.367,,,,fifteenth_pass.rst
+clean17,48c254f (make signoff from an empty build folder),sign-off (slow corner setup in func and mbist; hold worst of every mode and corner),-0.091,-0.113,0.065,0,0 (density not checked),5.367,1.716,49.8,99547,fifteenth_pass.rst
+x32c,28a120e's clone rule without the neighbour bound (tree stage on clean17's placement),global route (mbist view after the hold repair),-0.43,-6.84,0.00,,,5.367,,,,fifteenth_pass.rst
+clean18,28a120e (one make from an empty build folder),global route (mbist view after the hold repair),-0.86,-21.30,0.04,1 edge over by one track,,5.367,,,,fifteenth_pass.rst
