@@ -49,7 +49,9 @@ Sign-off ended::
   at typical passes (132.17 ps, worst of the tree).
 - ``rtl`` fails in the whole run as before (486 of 11,586 registers and
   652 of 3,224 memory inputs unmatched, the merged BIST registers); its
-  ``tool:`` row stands, and the check was not run alone on this build.
+  ``tool:`` row stands. Alone on the same build afterwards (``signoff run
+  --only rtl``) it passes 7 of 7 items in 616 s, with 178 of 38,432
+  compare points resting on 20,000 random cycles rather than a proof.
 - The other 24 checks pass: design, size, structure, placement, antenna,
   bench (16 of 16), crossings, grid, LVS (13 of 13), coverage, parasitics,
   corners, power (118.66 mW in acquisition, typical corner, estimate),
@@ -152,8 +154,20 @@ routed. Its tree stage repeats ``x32e`` (unit gates cloned into 58 more,
 inferred gates into 783); in the ``mbist`` view of its global route after
 the hold repair (156 buffers), setup -0.86 ns (TNS -21.30 ns) and hold
 +0.04 ns, with one edge over by one track at (770, 821) um, as
-``clean16`` had; it was in detailed routing when these records were
-written.
+``clean16`` had. Detailed route (5,899 s, beside ``clean17``'s sign-off):
+0 violations, one net with an antenna violation left after its rounds. The
+project's clock check on that database (its own extraction, slow corner,
+before the ECO): 4.286 ns at ``u_tracker.accumulator_im[1][44]_reg`` and
+4.027 ns at the ``u_steer1`` memory (``clean17`` on its detailed route:
+4.750 and 3.827 ns), ``clk`` port registers -0.247 to +0.107 ns and
+``desp_clk`` -0.132 to +0.047 ns about their means. It was in the ECO when
+these records were written.
+
+CI: ``.ci/run`` in a fresh clone of 84c032e with an empty ``HOME`` passed
+(``ci19``, exit 0): model tests 16 of 16, design 14 of 14, bench 16 of 16,
+coverage 3 of 3, mutants 2 of 2, ``--early`` 3 passed, the placement check
+passed and failed on its flipped-macro fault as it must; placed setup
+-0.230 ns (TNS -3.417 ns), as ``ci18``.
 
 Tracking power
 --------------

@@ -109,3 +109,5 @@ clean17,48c254f (one make from an empty build folder),ECO (mbist view; func +0.1
 clean17,48c254f (make signoff from an empty build folder),sign-off (slow corner setup in func and mbist; hold worst of every mode and corner),-0.091,-0.113,0.065,0,0 (density not checked),5.367,1.716,49.8,99547,fifteenth_pass.rst
 x32c,28a120e's clone rule without the neighbour bound (tree stage on clean17's placement),global route (mbist view after the hold repair),-0.43,-6.84,0.00,,,5.367,,,,fifteenth_pass.rst
 clean18,28a120e (one make from an empty build folder),global route (mbist view after the hold repair),-0.86,-21.30,0.04,1 edge over by one track,,5.367,,,,fifteenth_pass.rst
+ci19,84c032e (.ci/run in a fresh clone with an empty HOME),placement (func and mbist; ideal clocks),-0.230,-3.417,,,,5.367,1.384,43.6,84626,fifteenth_pass.rst
+clean18,28a120e (one make from an empty build folder),detailed route,,,,,0 (1 antenna net),5.367,,,,fifteenth_pass.rst

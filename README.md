@@ -45,9 +45,12 @@ between the same memories and keeps the port registers among the unit
 gates' enablers within 0.3 ns of the balance target; on trials to the
 tree stage it took the latest register from 3.819 to 3.533 ns on the
 global-route probe (routed about a quarter later). Run `clean18`, a fresh
-clone of 28a120e from an empty build folder, has begun to lay it out and
-was in detailed routing when these lines were written; its figures are not
-in yet. Tracking power is not addressed by any layout change: it reads
+clone of 28a120e from an empty build folder, has begun to lay it out: on
+its detailed route, before the ECO, the project's clock check reads 4.286 ns
+at the latest register and 4.027 ns at the latest memory (`clean17` there:
+4.750 and 3.827 ns), and `clk`'s port registers lie -0.247 to +0.107 ns
+about their mean; it was in the ECO when these lines were written, and its
+sign-off figures are not in yet. `.ci/run` passed on 84c032e (`ci19`). Tracking power is not addressed by any layout change: it reads
 80.8% to 81.0% on the RTL of 3f1f456 and 80.3% on release 1.1's.
 
 3f1f456 holds, against 7bed3b5:
@@ -97,8 +100,8 @@ Open items of `clean17` (the rows of `signoff/pending` carry them):
   `u_egress.m_axis_tvalid_reg` 0.507 ns early, an enabler of the egress
   unit gate that the clock balance keeps early (28a120e bounds that);
 - the rtl proof fails in the whole run, as in every make run (its `tool:`
-  row; it passed alone on `clean12`'s and `clean15`'s builds and was not
-  run alone on `clean17`'s);
+  row; alone, `signoff run --only rtl` passes 7 of 7 items on `clean17`'s
+  build in 616 s, as it did on `clean12`'s and `clean15`'s);
 - two own checks: clock insertion 4.611 ns against the specification's
   3.0 ns, and tracking power 80.8% of acquisition against 80%.
 
@@ -124,7 +127,7 @@ repair of the layout is a stage of `make` (`flow/eco_hold.tcl`,
 | Mutants | 26 of 30, 14 of 20 in control | passes (2 of 2 items); survivors 30, 102, 108 and 112, the weaknesses listed in `runs/mutants.rst` | `signoff run`, `clean17` |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff run`, `clean17` |
 | Scan | 8 chains within one flop | 8 x 1,432 (11,456 flops); every chain shifts on the final netlist | `make check-scan` in `make signoff`, `clean17` |
-| Placed setup, slow corner, `func` and `mbist` | within 5% of the period (WNS no worse than -0.36 ns) | -0.230 ns (ideal clocks) | `make place` in `.ci/run`, `ci18` (0e91888; `ci17` at 3f1f456 the same) |
+| Placed setup, slow corner, `func` and `mbist` | within 5% of the period (WNS no worse than -0.36 ns) | -0.230 ns (ideal clocks) | `make place` in `.ci/run`, `ci19` (84c032e; `ci18` at 0e91888 and `ci17` at 3f1f456 the same) |
 | Setup, slow corner, extracted | no negative slack | -0.091 ns, 2 of 25,491 endpoints, 0.113 ns in all (**open**; -0.183 ns on `clean12`) | `signoff run`, `clean17` |
 | Hold, every mode and corner | no negative slack | met, worst +0.065 ns (fast corner, every mode) | `signoff run`, `clean17` |
 | Capture hold at the 108 ingress crossing endpoints | no negative slack | met, worst +0.192 ns at the fast corner, 108 of 108 timed | `make check-capture-hold` in `make signoff` on sign-off's SPEF, `clean17` |
@@ -145,7 +148,7 @@ repair of the layout is a stage of `make` (`flow/eco_hold.tcl`,
 | Antenna | no violations | none | `signoff run`, `clean17` |
 | LVS | clean | 13 of 13 items pass (macros as black boxes) | `signoff run`, `clean17` |
 | Parasitics | every loaded net annotated | passes | `signoff run`, `clean17` |
-| Netlist against the RTL (`signoff` `rtl`) | proved | failed in the make run (486 registers and 652 memory inputs unmatched); not run alone on this build (7 of 7 items alone on `clean15`'s, 744 s) | `signoff run`, `clean17` |
+| Netlist against the RTL (`signoff` `rtl`) | proved | failed in the make run (486 registers and 652 memory inputs unmatched); 7 of 7 items pass alone on the same build (616 s; 178 of 38,432 compare points on 20,000 random cycles, not proved) | `signoff run`, `clean17` |
 | DRC | clean | 3 of 3 items pass, macros as black boxes; density not checked | `signoff run`, `clean17` |
 
 The project's clock check read 3.225 ns on `eco_sixth` because it never
