@@ -160,8 +160,8 @@ project's clock check on that database (its own extraction, slow corner,
 before the ECO): 4.286 ns at ``u_tracker.accumulator_im[1][44]_reg`` and
 4.027 ns at the ``u_steer1`` memory (``clean17`` on its detailed route:
 4.750 and 3.827 ns), ``clk`` port registers -0.247 to +0.107 ns and
-``desp_clk`` -0.132 to +0.047 ns about their means. It was in the ECO when
-these records were written.
+``desp_clk`` -0.132 to +0.047 ns about their means. Its ECO, ECO routing
+and sign-off are in ``runs/sixteenth_pass.rst``.
 
 CI: ``.ci/run`` in a fresh clone of 84c032e with an empty ``HOME`` passed
 (``ci19``, exit 0): model tests 16 of 16, design 14 of 14, bench 16 of 16,

@@ -111,3 +111,7 @@ x32c,28a120e's clone rule without the neighbour bound (tree stage on clean17's p
 clean18,28a120e (one make from an empty build folder),global route (mbist view after the hold repair),-0.86,-21.30,0.04,1 edge over by one track,,5.367,,,,fifteenth_pass.rst
 ci19,84c032e (.ci/run in a fresh clone with an empty HOME),placement (func and mbist; ideal clocks),-0.230,-3.417,,,,5.367,1.384,43.6,84626,fifteenth_pass.rst
 clean18,28a120e (one make from an empty build folder),detailed route,,,,,0 (1 antenna net),5.367,,,,fifteenth_pass.rst
+x34,clock leaves downsized to buf_4 or buf_8 on 28a120e (tree stage on clean18's placement; scripts/trials/clock_leaf_downsize.tcl),tree stage (power estimate: acquisition 78.339 mW; tracking 81.8%),,,,,,5.367,,,,sixteenth_pass.rst
+x34b,x34 with the arrival rule (tree stage on clean18's placement),tree stage (power estimate: acquisition 79.414 mW; tracking 81.6%),,,,,,5.367,,,,sixteenth_pass.rst
+ci20,88f8e94 (.ci/run in a fresh clone with an empty HOME),placement (func and mbist; ideal clocks),-0.230,-3.417,,,,5.367,1.384,43.6,84626,sixteenth_pass.rst
+clean18,28a120e (one make from an empty build folder),ECO (each mode's view of the extracted layout),0.06,,0.08,,,5.367,,,,sixteenth_pass.rst

@@ -49,9 +49,19 @@ clone of 28a120e from an empty build folder, has begun to lay it out: on
 its detailed route, before the ECO, the project's clock check reads 4.286 ns
 at the latest register and 4.027 ns at the latest memory (`clean17` there:
 4.750 and 3.827 ns), and `clk`'s port registers lie -0.247 to +0.107 ns
-about their mean; it was in the ECO when these lines were written, and its
-sign-off figures are not in yet. `.ci/run` passed on 84c032e (`ci19`). Tracking power is not addressed by any layout change: it reads
-80.8% to 81.0% on the RTL of 3f1f456 and 80.3% on release 1.1's.
+about their mean. Its ECO ended with setup +0.06 ns and hold +0.08 ns in
+each mode's view; it was in the antenna rounds of its ECO routing when
+these lines were written, and its sign-off figures are not in yet
+(`runs/sixteenth_pass.rst`). `.ci/run` passed on 88f8e94 (`ci20`).
+
+Tracking power is not addressed by any layout change: it reads 80.8% to
+81.0% on the RTL of 3f1f456 and 80.3% on release 1.1's. The logic alone
+stands at 85.8% of acquisition and the clock network pulls the ratio
+down, so a saving spread over the tree raises it: leaf buffers of the tree
+swapped from `sg13g2_buf_16` to `buf_4` and `buf_8` (trials `x34` and
+`x34b`, `scripts/trials/clock_leaf_downsize.tcl`, not in the flow) cut
+acquisition power at the tree stage by about 9% and took the ratio to
+81.8% and 81.6% (estimates, `scripts/trials/power_at_stage.sh`).
 
 3f1f456 holds, against 7bed3b5:
 
