@@ -13,7 +13,8 @@ Run clean18
 
 Stages (this machine, Makefile thread counts): synth 106 s, floorplan,
 scan and power grid 40 s, place 761 s, cts 170 + 349 + 61 s, grt 914 +
-162 s, drt 5,899 s, ECO 922 + 374 + 428 s, ECO routing still running at this writing.
+162 s, drt 5,899 s, ECO 922 + 374 + 428 s, ECO routing 12,379 s, final
+database and GDS 43 s; ``signoff run`` 5,160 s beside the own checks.
 The tree stage repeats trial ``x32e`` (unit gates cloned into 58 more,
 inferred gates into 783). In the ``mbist`` view of its global route after
 the hold repair (156 buffers), setup -0.86 ns (TNS -21.30 ns) and hold
@@ -30,11 +31,82 @@ their own views of the extracted layout: ``mbist`` setup +0.06 ns and hold
 285 and 52). ECO routing took every wire off and routed again from the
 guides: 0 violations after 22 iterations (6,875,215 um of wire), then
 antenna rounds: 91 nets and 211 diodes in the first, 14 nets and 31 diodes
-in the second, each a detailed route of its own (one single-threaded
-iteration of the first took 21 minutes on a few tiles).
+in the second, 5 nets and 12 diodes in the third, then 2 nets and 2
+diodes in each of the last two, each round a detailed route of its own
+(one single-threaded iteration of the first took 21 minutes on a few
+tiles). Two nets were still over the antenna limit after the fifth and
+last round.
 
-It was in the last antenna round of its ECO routing when these records were
-written; its sign-off figures are not in yet.
+Sign-off ended::
+
+    SIGNOFF FAIL modbury_sst (not signed off): 23 passed; failed: antenna,
+    electrical; open: rtl, slack, clocks; not applicable: lock, frozen,
+    rebuilt, levels, faults, record
+    OWN CHECKS FAIL: check-clock-tree check-power-ratios (logs in build/physical)
+
+- ``antenna`` fails on two nets, both on Metal2: ``u_bus.stage2[105]`` at
+  ``u_bus.stage2[128]_reg/SCD`` (ratio 257.75 against 200) and ``net26920``
+  at ``u_resolver.g_steer[0].u_steer.write_data_launch[2]_reg/D`` (318.31).
+  On the first, 280 um of Metal2 run from the ECO's hold buffer
+  ``hold26611`` (y = 334 um) to the scan input (y = 629 um) and reach the
+  driver only through Metal3; the checker counts none of the five diodes
+  that the rounds hung on the net on that piece, so they join it above
+  Metal2. Rerouting both nets alone on the ECO database (incremental
+  global and detailed route, a trial outside the flow), with and without
+  one diode moved beside the pin, gave the same ratios.
+- ``slack``: setup -0.189 ns at the slow corner in ``func`` and
+  ``mbist``, 1 of 25,618 endpoints, ``u_covariance.u_lane0.column[1]_reg``
+  to ``column_re[11]_reg``; hold met in every mode and corner (worst
+  +0.058 ns, ``func`` and ``mbist`` at the fast corner). ``clean17`` read -0.091 ns on
+  2 endpoints, ``clean12`` -0.183 ns on 20.
+- ``electrical`` fails on 5 pins over the slew limit, all memory inputs,
+  worst ``u_tracker.u_basis1.u_macro/A_BIST_DIN[45]`` at 0.765 ns against
+  0.595 ns at the slow corner, and 2 outputs over capacitance,
+  ``rebuffer26946/X`` at 310.7 fF and
+  ``u_resolver.g_steer[1].u_steer.read_data[48]_reg/Q`` at 305.4 fF
+  against 300 fF (``clean17``: one output at 310.9 fF, slew met).
+- ``clocks``: ``clk`` port registers 4 of 340 beyond 0.5 ns of their
+  mean, worst ``u_covariance.u_lane1.u_ram_im.bist_b_data[15]_reg`` 0.637
+  ns late (3.858 against 3.221 ns; ``clean17`` 2 of 340 at up to 0.507 ns
+  early, ``clean12`` 2 of 341 at up to 0.808 ns); ``desp_clk`` and the
+  clock-pin slew pass.
+- ``rtl`` fails in the whole run as before (485 of 11,590 registers and
+  660 of 3,224 memory inputs unmatched, the merged BIST registers); its
+  ``tool:`` row stands.
+- The other checks pass: design, size, structure, crossings, placement,
+  grid, coverage, parasitics, bench (16 of 16), corners, LVS (13 of 13),
+  exceptions, constrained, sdc, power, routing, IR, macros (19 of 19),
+  gatesim (24 of 24), equiv (6 of 6), mutants (2 of 2), DRC (3 of 3, density not checked)
+  and goals; power 120.64 mW in acquisition (typical corner, estimate),
+  IR 0.64% on VDD.
+
+Own checks, all run inside ``make signoff``: scan passes (8 chains of
+1,432, every chain shifts), reset passes, utilization 50.2%, clock gating
+97.0%, BIST passes (its paths meet setup by 0.057 ns and hold
+by 0.370 ns at the slow corner), current density at 80.8% of its limit
+(Metal1, VSS), capture hold at the 108 ingress crossing endpoints +0.179
+ns at the fast corner on sign-off's SPEF. Two fail:
+
+- clock insertion 4.137 ns at ``u_covariance.u_lane1.product_im[8]_reg``
+  and 4.046 ns at the ``u_steer1`` memory, against the specification's
+  3.0 ns (``clean17`` 4.611 and 3.683 ns, ``clean12`` 4.405 and 3.917 ns);
+  port registers on the check's own extraction: ``clk`` -0.256 to +0.110
+  ns, ``desp_clk`` -0.133 to +0.043 ns about their means;
+- tracking power 81.4% of acquisition (72.887 of 89.593 mW, estimate;
+  ``clean17`` 80.8%, ``clean12`` 80.3%), idle 13.4% (11.981 mW).
+
+Against release 1.1 (``clean12``), ``clean18`` is better on clock
+insertion (4.137 against 4.405 ns), on the capacitance misses (2 against
+3) and on the ``clk`` port registers' worst (0.637 against 0.808 ns), and
+worse on setup (-0.189 against -0.183 ns, on 1 endpoint against 20), on
+the count of ``clk`` port registers out (4 against 2), on tracking power
+(81.4% against 80.3%), on slew (5 memory inputs over) and on antenna (2
+nets). Against ``clean17`` it is better only on clock insertion. The
+README's table stays on ``clean17``.
+
+The picture of ``clean18``'s final database is ``runs/routed_sixteenth.png``.
+The clone's ``--record`` figures are not copied into ``runs/signoff.csv``,
+which stays ``clean17``'s with the table.
 
 Tracking power and the clock tree's leaves
 -------------------------------------------

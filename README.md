@@ -49,10 +49,19 @@ clone of 28a120e from an empty build folder, has begun to lay it out: on
 its detailed route, before the ECO, the project's clock check reads 4.286 ns
 at the latest register and 4.027 ns at the latest memory (`clean17` there:
 4.750 and 3.827 ns), and `clk`'s port registers lie -0.247 to +0.107 ns
-about their mean. Its ECO ended with setup +0.06 ns and hold +0.08 ns in
-each mode's view; it was in the antenna rounds of its ECO routing when
-these lines were written, and its sign-off figures are not in yet
-(`runs/sixteenth_pass.rst`). `.ci/run` passed on 88f8e94 (`ci20`).
+about their mean. It ran sign-off and every own check to completion
+(`runs/sixteenth_pass.rst`, picture `runs/routed_sixteenth.png`):
+`SIGNOFF FAIL modbury_sst (not signed off): 23 passed; failed: antenna,
+electrical; open: rtl, slack, clocks`. Its clock insertion is the best of
+any run, 4.137 ns at a register and 4.046 ns at a memory (release 1.1:
+4.405 ns), but it is worse than `clean17` on everything else: setup
+-0.189 ns on 1 endpoint, 4 `clk` port registers out (worst 0.637 ns
+late), 5 memory inputs over the slew limit and 2 outputs over
+capacitance, tracking power 81.4%, and 2 nets over the antenna limit
+after the ECO routing's five antenna rounds (280 um of Metal2 between an
+ECO hold buffer and a scan input, whose diodes join above Metal2). The
+table below therefore stays on `clean17`. `.ci/run` passed on 88f8e94
+(`ci20`).
 
 Tracking power is not addressed by any layout change: it reads 80.8% to
 81.0% on the RTL of 3f1f456 and 80.3% on release 1.1's. The logic alone
