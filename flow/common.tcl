@@ -308,3 +308,97 @@ proc repair_clock_slews {block bar buffer_master} {
   puts "Clock slew: [dict size $slow_pins] nets split, $added buffers"
   return $added
 }
+
+
+# Nets over the antenna limit, with the highest metal layer on which each
+# breaks it
+# Reads a report of check_antennas (violating nets only) and returns a dict
+# of net name to layer name. A ratio breaks the rule where it exceeds a
+# required ratio above zero. A net that the report names without a metal
+# layer over its limit (a cut alone) is left out; a line that does not
+# parse stops the stage.
+proc antenna_violations {report} {
+  set tech [[ord::get_db] getTech]
+  set violations [dict create]
+  set file [open $report]
+  set net ""
+  set pin ""
+  set layer ""
+  set value ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^Net: (\S+)$} $line -> net]} {
+      dict set violations $net ""
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      set layer ""
+    } elseif {[regexp {^\s+Layer: (\S+)$} $line -> layer]} {
+      set value ""
+    } elseif {[regexp {^\s+(Partial|Cumulative) (side )?area ratio:\s+([0-9.]+)$} $line -> - - value]} {
+    } elseif {[regexp {^\s+Required ratio:\s+([0-9.]+) \(} $line -> required]} {
+      if {$net eq "" || $pin eq "" || $layer eq "" || $value eq ""} {
+        close $file
+        error "antenna report $report: a required ratio outside a net, pin and layer"
+      }
+      set routing [$tech findLayer $layer]
+      if {$required > 0 && $value > $required && [$routing getType] eq "ROUTING"} {
+        set known [dict get $violations $net]
+        if {$known eq "" || [$routing getRoutingLevel] > [[$tech findLayer $known] getRoutingLevel]} {
+          dict set violations $net $layer
+        }
+      }
+      set value ""
+    } elseif {[string trim $line] ne ""} {
+      close $file
+      error "antenna report $report: unparsed line '$line'"
+    }
+  }
+  close $file
+  dict for {name layer} $violations {
+    if {$layer eq ""} {
+      puts "Antenna: $name is over the limit on no metal layer, left as it is"
+      dict unset violations $name
+    }
+  }
+  return $violations
+}
+
+# Route each net that the diode rounds leave over the antenna limit again,
+# from the layer above the one on which it breaks the limit
+# repair_antennas sets its diodes beside the gate in the gate's row, and the
+# router may join them through the horizontal layer above: on clean19's
+# drt.odb five diodes at u_resolver.g_steer[0].u_steer's
+# write_data_launch[2]_reg/D joined the net through Metal3, so none guarded
+# its 363 um of Metal2 from the pin, which read a ratio of 323.6 after five
+# rounds. Blockages on that Metal2 track did not help: the router moved the
+# run to the next track by Metal2 jogs (ratio 323.9). Routed again with
+# Metal3 as its lowest layer, the net kept Metal2 only in the pins' stubs
+# (ratio 0.75), with no routing violation. The nets' wires come off, the
+# router takes them with the narrowed layer range, and the range is set back.
+# Returns the number of nets routed again.
+proc route_antenna_nets_higher {block violations route_options} {
+  global min_signal_layer max_signal_layer
+  set tech [[ord::get_db] getTech]
+  set top [[$tech findLayer $max_signal_layer] getRoutingLevel]
+  set groups [dict create]
+  dict for {name layer} $violations {
+    set level [expr {[[$tech findLayer $layer] getRoutingLevel] + 1}]
+    if {$level > $top} {
+      error "antenna: $name breaks the limit on $layer, and no signal layer lies above it"
+    }
+    dict lappend groups $level $name
+  }
+  foreach level [lsort -integer [dict keys $groups]] {
+    set bottom [[$tech findRoutingLayer $level] getName]
+    foreach name [dict get $groups $level] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "antenna: net $name is not in the layout" }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      puts "Antenna: $name routed again from $bottom up"
+    }
+    set_routing_layers -signal $bottom-$max_signal_layer -clock $bottom-$max_signal_layer
+    detailed_route {*}$route_options
+  }
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+  return [dict size $violations]
+}

@@ -27,5 +27,9 @@ for {set round 1} {$round <= $antenna_iterations} {incr round} {
   global_connect
   detailed_route {*}$route_options
 }
+# Nets still over the limit: routed again above the layer of their violation
+if {[check_antennas -report_file $flow_dir/drt_antenna_left.rpt]} {
+  route_antenna_nets_higher $block [antenna_violations $flow_dir/drt_antenna_left.rpt] $route_options
+}
 check_antennas -report_file $flow_dir/drt_antenna.rpt
 save_stage drt

@@ -190,10 +190,16 @@ set ::before $before
 # 0.86 ns of slew against the pin's 0.595 ns once routed again. A buffer in
 # the channel in front of the pin leaves the pin a short stub. Returns the
 # number of buffers added.
+# A memory input over the bar takes every memory input on its net with it:
+# each buffer loads the net that it joins, and on a trial of clean19's
+# shift session the buffers of one pass took the memory pins left on their
+# nets over the bar (net16556, four pins to 0.446 ns), pass after pass.
 proc isolate_macro_inputs {block buffer_master bar halo row_height} {
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $buffer_master]
   set added 0
+  set inputs {}
+  set slow_nets [dict create]
   foreach pin [get_pins -hierarchical */A_*] {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
@@ -202,7 +208,17 @@ proc isolate_macro_inputs {block buffer_master bar halo row_height} {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $bar} continue
+    if {$slew eq ""} continue
+    lappend inputs [list $iterm $slew]
+    if {$slew > $bar} {
+      dict set slow_nets [$net getName] 1
+    }
+  }
+  foreach input $inputs {
+    lassign $input iterm slew
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    if {![dict exists $slow_nets [$net getName]]} continue
     lassign [$iterm getAvgXY] found pin_x pin_y
     if {!$found} continue
     set box [$inst getBBox]
@@ -500,8 +516,39 @@ if {$mode ne "func"} {
   isolate_macro_inputs $block $weak_driver_buffer $macro_pin_slew_bar $macro_halo $row_height
   buffer_heavy_outputs $block $heavy_output_buffer
   read_parasitics
+  # The memory-input buffers load the nets that they join: on clean19's
+  # eco_shift.odb, 50 memory inputs read 0.40 to 0.51 ns of slew in the
+  # session's own view, behind sg13g2_buf_1 fanout buffers that each drove
+  # a memory pin and up to six of those buffers (net15418 to
+  # u_tracker.u_basis1's A_BIST_DIN[45], 0.509 ns; 0.765 ns against
+  # 0.595 ns at sign-off on clean18). Those nets are repaired again, and
+  # the memory inputs still over the bar get buffers of their own, in
+  # passes: on a trial of clean19's shift session with one such pass, the
+  # three buffers that it put on net16556 took the slew of the four memory
+  # pins left on the net's sg13g2_buf_1 from under the bar to 0.446 ns.
+  for {set pass 1} {$pass <= $macro_input_passes} {incr pass} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    read_parasitics
+    if {[isolate_macro_inputs $block $weak_driver_buffer $macro_pin_slew_bar $macro_halo $row_height] == 0} {
+      break
+    }
+    read_parasitics
+  }
   repair_hold_round $block $live $guard 2
 }
+# Memory inputs over the bar as the session ends, for the run record
+set slow_inputs 0
+set worst_input 0.0
+foreach pin [get_pins -hierarchical */A_*] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $macro_pin_slew_bar} continue
+  incr slow_inputs
+  set worst_input [expr {max($worst_input, $slew)}]
+}
+puts [format "Memory inputs over %.2f ns of slew at the end of %s: %d, worst %.3f ns" \
+  $macro_pin_slew_bar $mode $slow_inputs $worst_input]
 if {$mode ne "shift"} {
   write_setup_guard $flow_dir/$stage_out.setup $guard
 }

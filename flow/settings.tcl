@@ -283,6 +283,10 @@ set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rul
 # at slow and 0.153 ns at typical (1.27 times) and failed sign-off, under a
 # bar of 0.20 ns that took the cells' 1.5 times.
 set eco_clock_slew_bar 0.17
+# Passes of design repair and memory-input buffers after the hold repair:
+# each buffer loads the net that it joins, so the next pass reads the
+# nets again
+set macro_input_passes 3
 # Setup repair moves in the ECO, whose global routes are updated
 # incrementally: no buffer removal, which stopped the repair with GRT-0703
 # (a pin with no route segment) on a trial on clean_seventh's drt

@@ -21,19 +21,27 @@ on the centreline.
 
 ## State
 
-The flow and RTL of this commit are those of run `clean18` (28a120e), whose
-`make signoff` fails on items that `signoff/pending` lists, each with its
-figure: antenna (2 nets over the limit on Metal2 after the ECO routing's
-antenna rounds, `u_bus.stage2[105]` at ratio 257.75 and `net26920` at
-318.31 against 200), record (`runs/signoff.csv` holds `clean17`'s figures;
-this RTL gives 13,492 excepted endpoints against 13,498 recorded), slack,
-clocks, electrical and rtl, and the own checks of clock insertion and
-tracking power. An antenna repair on the ECO's global routes was tried
-and taken out: it does not list either net (`runs/seventeenth_pass.rst`,
-run `clean19`, stopped in its ECO routing). A whole run from an empty
-folder takes about 11 hours on the machine of `clean19`, more than one
-session, so no recorded whole run of this commit exists. The table below
-is `clean17`'s.
+The RTL of this commit is that of run `clean18` (28a120e). Its flow adds
+two steps against `clean18`'s (`runs/eighteenth_pass.rst`): each net that
+the antenna rounds of the detailed route and of the ECO routing leave over
+the limit is routed again with the layer above its violation as its
+lowest (on `clean19`'s detailed route the one net left, ratio 323.6 on
+Metal2 behind five diodes joined through Metal3, went to 0.75 with no
+routing violation), and the ECO's `mbist` and `shift` sessions follow
+their memory-input buffers with passes of design repair and buffers, a
+memory input over the bar taking every memory input on its net with it
+(on a trial of `clean19`'s shift session, memory inputs over 0.40 ns in
+the session's own view fell from 50, worst 0.509 ns, to 2, worst 0.450 ns,
+before that last rule). No whole run of this commit has ended: a whole
+run takes 10 to 11 hours on this machine, more than a session, and run
+`clean20`, one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone
+from an empty build folder, has begun. `signoff/pending` still gives
+`clean18`'s figures: its `make signoff` failed on antenna (2 nets on
+Metal2, ratios 257.75 and 318.31 against 200), record (`runs/signoff.csv`
+holds `clean17`'s figures; this RTL gives 13,492 excepted endpoints
+against 13,498 recorded), slack, clocks, electrical and rtl, and the own
+checks of clock insertion and tracking power. The table below is
+`clean17`'s.
 
 Run `clean17`, one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
 48c254f (the RTL of 3f1f456 and the flow of cbed6d0) from an empty build
