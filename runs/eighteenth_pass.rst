@@ -93,8 +93,8 @@ clean19    8d47fc8                                  18                   50, wor
 shift1     one more pass of ``repair_design`` and   18 + 19              8, worst 0.446 ns
            the buffers
 shift2     passes until none is added (at most 3)   18 + 19 + 10 + 7     2, worst 0.450 ns
-shift3     shift2, and a memory input over the bar  not yet read         not yet read
-           takes every memory input on its net
+shift3     shift2, and a memory input over the bar  89 + 0               0 (0 over 0.36 ns in
+           takes every memory input on its net                           the shift view)
 ========== ======================================== ==================== ========================
 
 In ``shift1`` the three buffers of its second pass on ``net16556`` took
@@ -109,3 +109,13 @@ found 6 to 12 slew and 64 capacitance violations in each pass and
 inserted only 1 to 7 buffers. The flow therefore buffers every memory
 input on a net that has one over the bar (trial ``shift3``), so that no
 memory pin is left on a net that the pass loads.
+
+``shift3`` is the flow of a899a5f. Its session ended with hold at +0.08 ns
+in its own view, as ``clean19``'s did, after 102 cells added, resized or
+moved (``clean19``: 31) and 131 nets to route again (60).
+
+The same flow's ``mbist`` session on ``clean19``'s ``drt.odb`` (trial
+``mbist3``) buffered 111 memory inputs (``clean19``: 42) and none in the
+pass after, ended with no memory input over the bar, and read setup
++0.06 ns and hold +0.08 ns in its own view, as ``clean19``'s did, after
+1,698 cells added, resized or moved (1,617).

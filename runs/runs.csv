@@ -117,3 +117,6 @@ ci20,88f8e94 (.ci/run in a fresh clone with an empty HOME),placement (func and m
 clean18,28a120e (one make from an empty build folder),ECO (each mode's view of the extracted layout),0.06,,0.08,,,5.367,,,,sixteenth_pass.rst
 clean18,28a120e (make signoff from an empty build folder),sign-off (slow corner setup in func and mbist; hold worst of every mode and corner),-0.189,-0.189,0.058,0,0 (density not checked; antenna: 2 nets over),5.367,1.738,50.2,,sixteenth_pass.rst
 clean19,8d47fc8 brought to 4094095 before its ECO (make eco from an empty build folder; stopped in the ECO routing),ECO (each mode's view of the extracted layout),,,0.08,,,5.367,,,,seventeenth_pass.rst
+m3b,a899a5f's antenna step on clean19's drt.odb (1 net routed again from Metal3),detailed route (antenna: 0 nets over after the step),,,,,0,5.367,,,,eighteenth_pass.rst
+shift3,a899a5f's shift session on clean19's eco_func.odb,ECO (shift view; memory inputs over 0.36 ns: 0),,,0.08,,,5.367,,,,eighteenth_pass.rst
+mbist3,a899a5f's mbist session on clean19's drt.odb,ECO (mbist view; memory inputs over 0.36 ns: 0),0.06,0.00,0.08,,,5.367,,,,eighteenth_pass.rst

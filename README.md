@@ -30,9 +30,9 @@ Metal2 behind five diodes joined through Metal3, went to 0.75 with no
 routing violation), and the ECO's `mbist` and `shift` sessions follow
 their memory-input buffers with passes of design repair and buffers, a
 memory input over the bar taking every memory input on its net with it
-(on a trial of `clean19`'s shift session, memory inputs over 0.40 ns in
-the session's own view fell from 50, worst 0.509 ns, to 2, worst 0.450 ns,
-before that last rule). No whole run of this commit has ended: a whole
+(on trials of `clean19`'s shift session, memory inputs over 0.40 ns in
+the `mbist` view of the session's end fell from 50, worst 0.509 ns, to 2,
+worst 0.450 ns, with the passes alone, and to none with the whole flow). No whole run of this commit has ended: a whole
 run takes 10 to 11 hours on this machine, more than a session, and run
 `clean20`, one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone
 from an empty build folder, has begun. `signoff/pending` still gives
