@@ -120,3 +120,4 @@ clean19,8d47fc8 brought to 4094095 before its ECO (make eco from an empty build 
 m3b,a899a5f's antenna step on clean19's drt.odb (1 net routed again from Metal3),detailed route (antenna: 0 nets over after the step),,,,,0,5.367,,,,eighteenth_pass.rst
 shift3,a899a5f's shift session on clean19's eco_func.odb,ECO (shift view; memory inputs over 0.36 ns: 0),,,0.08,,,5.367,,,,eighteenth_pass.rst
 mbist3,a899a5f's mbist session on clean19's drt.odb,ECO (mbist view; memory inputs over 0.36 ns: 0),0.06,0.00,0.08,,,5.367,,,,eighteenth_pass.rst
+ci21,a899a5f (.ci/run in a fresh clone with an empty HOME),placement (func and mbist; ideal clocks),-0.230,-3.417,,,,5.367,1.384,43.6,84626,eighteenth_pass.rst

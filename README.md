@@ -82,8 +82,8 @@ late), 5 memory inputs over the slew limit and 2 outputs over
 capacitance, tracking power 81.4%, and 2 nets over the antenna limit
 after the ECO routing's five antenna rounds (280 um of Metal2 between an
 ECO hold buffer and a scan input, whose diodes join above Metal2). The
-table below therefore stays on `clean17`. `.ci/run` passed on 88f8e94
-(`ci20`).
+table below therefore stays on `clean17`. `.ci/run` passed on a899a5f
+(`ci21`, in a fresh clone with an empty HOME).
 
 Tracking power is not addressed by any layout change: it reads 80.8% to
 81.0% on the RTL of 3f1f456 and 80.3% on release 1.1's. The logic alone
