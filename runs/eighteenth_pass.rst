@@ -119,3 +119,18 @@ The same flow's ``mbist`` session on ``clean19``'s ``drt.odb`` (trial
 pass after, ended with no memory input over the bar, and read setup
 +0.06 ns and hold +0.08 ns in its own view, as ``clean19``'s did, after
 1,698 cells added, resized or moved (1,617).
+
+Run clean20 (begun)
+-------------------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of a899a5f
+from an empty build folder, begun at this pass. Stages on this machine
+(Makefile thread counts): synth 145 s, floorplan, scan and power grid
+55 s, place 901 s, cts 204 + 369 + 79 s, grt 993 + 227 s. Its detailed
+route repeats ``clean19``'s: the same violation counts in each iteration,
+6,832,475 um of wire and 694,052 vias after the main route, then 155, 23
+and 9 nets over the antenna limit in the first three diode rounds, as
+``clean19``. The session stopped it in the fourth round, before the step
+that routes the nets left again, so no figure of ``clean20`` past the
+global route exists yet; ``make signoff`` in the same clone and build
+folder goes on from the detailed route.

@@ -121,3 +121,4 @@ m3b,a899a5f's antenna step on clean19's drt.odb (1 net routed again from Metal3)
 shift3,a899a5f's shift session on clean19's eco_func.odb,ECO (shift view; memory inputs over 0.36 ns: 0),,,0.08,,,5.367,,,,eighteenth_pass.rst
 mbist3,a899a5f's mbist session on clean19's drt.odb,ECO (mbist view; memory inputs over 0.36 ns: 0),0.06,0.00,0.08,,,5.367,,,,eighteenth_pass.rst
 ci21,a899a5f (.ci/run in a fresh clone with an empty HOME),placement (func and mbist; ideal clocks),-0.230,-3.417,,,,5.367,1.384,43.6,84626,eighteenth_pass.rst
+clean20,a899a5f (make signoff --record from an empty build folder; stopped in the detailed route's antenna rounds),global route (done; detailed route repeats clean19's to its third antenna round),,,,,,5.367,,,,eighteenth_pass.rst

@@ -34,8 +34,10 @@ memory input over the bar taking every memory input on its net with it
 the `mbist` view of the session's end fell from 50, worst 0.509 ns, to 2,
 worst 0.450 ns, with the passes alone, and to none with the whole flow). No whole run of this commit has ended: a whole
 run takes 10 to 11 hours on this machine, more than a session, and run
-`clean20`, one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone
-from an empty build folder, has begun. `signoff/pending` still gives
+`clean20`, one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
+a899a5f from an empty build folder, has begun: it ran to the global route
+and was stopped in the detailed route's antenna rounds, which repeat
+`clean19`'s (`runs/eighteenth_pass.rst`). `signoff/pending` still gives
 `clean18`'s figures: its `make signoff` failed on antenna (2 nets on
 Metal2, ratios 257.75 and 318.31 against 200), record (`runs/signoff.csv`
 holds `clean17`'s figures; this RTL gives 13,492 excepted endpoints
